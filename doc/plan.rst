@@ -1,0 +1,554 @@
+=====================================
+Dronero-SCE shape-correction engine
+=====================================
+
+The shape-correction engine (SCE) sits in the data path of a VSB mask writer.
+It takes a fractured shot list from the fabric, works out the printed
+intensity at every shot corner and line end, and where a point misses
+threshold it adds one clipped serif or assist shot there. The engine is one
+hardened partition, ``sce_tile``, placed eight times, and a top, ``sce``,
+that holds the six SRAMs, the two stream ports, the feeders and the
+collector. The chip carries four engines, one per data channel.
+
+This document is the specification. The port-level view used for
+verification is in the interface document. We target ASAP7 at 1.0 GHz in the
+SS corner (0.63 V, 100 C).
+
+Data formats
+============
+
+Shots
+-----
+
+A shot is one 64-bit word. Coordinates are unsigned on a 0.5 nm grid.
+
+=========  ========  ===============================
+bits       field     meaning
+=========  ========  ===============================
+63:48      x         lower-left x
+47:32      y         lower-left y
+31:20      w         width
+19:8       h         height
+7:0        dose      dose, 255 is full dose
+=========  ========  ===============================
+
+The shot covers ``x <= X < x + w`` and ``y <= Y < y + h``. The right and top
+edges ``x + w`` and ``y + h`` can reach 69,630, so every edge and point
+coordinate inside the engine is 17 bits wide.
+
+Packets and frames
+------------------
+
+The ingress stream carries packets. ``s_axis_tuser`` gives the packet kind,
+and the kind of the first beat holds for the whole packet.
+
+======  ==============  =====================================================
+tuser   kind            beats
+======  ==============  =====================================================
+0       shots           one shot a beat
+1       background      two beats a job, low half first
+2       configuration   one register write a beat
+3       reserved        discarded through ``tlast`` and reported
+======  ==============  =====================================================
+
+A frame is one shot packet followed by one background packet. The background
+packet holds one record per job of the frame, in job order. A record is
+eight unsigned 16-bit control points, ``c0`` to ``c3`` in the first beat and
+``c4`` to ``c7`` in the second, ``c0`` and ``c4`` in bits 15:0.
+
+Jobs
+----
+
+Jobs are not sent on the wire. Each shot gives its jobs in a fixed order,
+using the configured ``line_width``:
+
+* A shot narrower than ``line_width`` in x only (``w < line_width``,
+  ``h >= line_width``) is a vertical line. It gives two line-end jobs, bottom
+  then top.
+* A shot narrower in y only is a horizontal line. It gives two line-end
+  jobs, left then right.
+* Any other shot gives four corner jobs: lower left, lower right, upper
+  right, upper left.
+
+Each job has a point code and a point:
+
+====  ============  ====================================
+code  job           point (px, py)
+====  ============  ====================================
+0     corner        (x, y)
+1     corner        (x + w, y)
+2     corner        (x + w, y + h)
+3     corner        (x, y + h)
+4     line end      (x + (w >> 1), y)
+5     line end      (x + (w >> 1), y + h)
+6     line end      (x, y + (h >> 1))
+7     line end      (x + w, y + (h >> 1))
+====  ============  ====================================
+
+A frame holds at most 256 jobs. Because every shot gives two or four jobs, a
+frame holds at most 128 shots and only the lower half of each shot bank is
+used. The job count, not the SRAM size, is the binding limit.
+
+Frame rules and errors
+----------------------
+
+The parser takes packets strictly in stream order. None of the cases below
+can stall the stream, and each one is reported in a trailer flag.
+
+* A shot is accepted while the frame's job count stays at or below 256.
+  Later shots of the packet are dropped and the frame gets ``OVERSIZE``.
+* A background packet with fewer complete records than jobs gets
+  ``SHORT_BG``. Jobs without a record use a zero background. An odd last beat
+  is not a record.
+* A background packet with more records than jobs gets ``LONG_BG``. The
+  extra records are dropped.
+* A frame is closed by its background packet's ``tlast``. A configuration
+  packet or a new shot packet that arrives while a frame still waits for its
+  background closes that frame first, with zero background and
+  ``MISSING_BG``. Otherwise the parser would wait for jobs that can never
+  start.
+* A background packet with no frame waiting for it is dropped through
+  ``tlast``. ``STRAY_BG`` is set in the trailer of the next frame that the
+  parser closes.
+* A packet of kind 3 is dropped through ``tlast``. ``UNKNOWN_KIND`` is set in
+  the trailer of the next frame that the parser closes.
+
+Configuration
+-------------
+
+A configuration beat carries a register address in bits 63:48 and data in
+bits 47:0. Unlisted addresses are ignored. Every register resets to zero, so
+the host must load the configuration after any reset.
+
+===============  =============  ============  ==========================================
+address          register       data bits     meaning
+===============  =============  ============  ==========================================
+0x0000 - 0x000F  ``profile[k]`` 19:8, 7:0     base (12 bits) and slope (8 bits) of segment k
+0x0010           ``thr_low``    23:0          low threshold, signed
+0x0011           ``thr_high``   23:0          high threshold, signed
+0x0012           ``step_shift`` 4:0           menu start step
+0x0013           ``spacing``    3:0           control-point spacing exponent
+0x0014           ``line_width`` 11:0          line-end width limit
+0x0020 - 0x0027  ``serif[k]``   31:20, 19:8,  width, height and dose of serif entry k
+                                7:0
+0x0028 - 0x002F  ``assist[k]``  31:20, 19:8,  width, height and dose of assist entry k
+                                7:0
+===============  =============  ============  ==========================================
+
+A configuration packet waits in the parser until every earlier job has
+retired and every earlier frame's trailer is in the output ring. Its beats
+are then broadcast to all tiles, one a cycle, and the top keeps its own copy
+of ``line_width``. A frame therefore never sees two configurations, and the
+array drains only for a configuration packet.
+
+Egress words
+------------
+
+Egress carries, for each frame, each accepted input shot in input order,
+followed by the shots added for its jobs in job order, and then one trailer
+word with ``tlast``. ``m_axis_tuser`` is 0 on shots and 2 on the trailer.
+
+=======  ==============  ==================================================
+bits     field           meaning
+=======  ==============  ==================================================
+63:56    reserved        0
+55:48    flags           error flags, below
+47:32    shots           accepted shots
+31:16    jobs            jobs of the frame
+15:0     added           added shots
+=======  ==============  ==================================================
+
+=====  ================  ===================================================
+bit    flag              set when
+=====  ================  ===================================================
+0      ``MISSING_BG``    the frame was closed without a background packet
+1      ``SHORT_BG``      the background packet held too few records
+2      ``LONG_BG``       the background packet held too many records
+3      ``OVERSIZE``      shots were dropped at the 256-job limit
+4      ``UNKNOWN_KIND``  a kind-3 packet was dropped since the last trailer
+5      ``STRAY_BG``      a background packet with no frame was dropped
+6      ``CUT``           the frame's output was cut by a core reset
+7      reserved          0
+=====  ================  ===================================================
+
+Intensity model
+===============
+
+Edge profile
+------------
+
+The printed intensity of one shot edge follows an edge profile ``P(d)``,
+where ``d`` is the signed distance from the edge to the point in grid units.
+``P`` is stored as 16 segments of 16 grid units each, covering -128 to 127.
+Each segment has a 12-bit base and an 8-bit slope, the rise across the
+segment:
+
+.. code-block:: text
+
+   dc   = clamp(d, -128, 127)
+   u    = dc + 128                 (0 to 255)
+   seg  = u >> 4
+   frac = u & 15
+   P(d) = base[seg] + ((slope[seg] * frac) >> 4)          (13 bits, 0 to 4334)
+
+Outside the table the profile is flat. A point far left of an edge reads
+``base[0]`` and a point far right reads the top of segment 15.
+
+Intensity of a shot at a point
+------------------------------
+
+The intensity of shot ``s`` at point ``p`` is the product of its x and y
+profile differences, scaled by dose. Products are truncated to 16 bits by
+dropping low bits, with arithmetic shifts that round towards minus infinity.
+
+.. code-block:: text
+
+   E1  dx0 = px - s.x          dx1 = px - (s.x + s.w)        18-bit signed
+       dy0 = py - s.y          dy1 = py - (s.y + s.h)
+   E2  segment and fraction of each difference, after the clamp
+   E3  four table reads
+   E4  P(dx0), P(dx1), P(dy0), P(dy1)
+   E5  fx = P(dx0) - P(dx1)    fy = P(dy0) - P(dy1)           14-bit signed
+   E6  q  = (fx * fy) >>> 12                                   16-bit signed
+   E7  r  = (q * s.dose) >>> 8                                 16-bit signed
+
+The differences must be at least 18 bits wide. In 16 bits, a shot at the far
+side of the field wraps to a near neighbour. For example, a corner at
+x = 65,500 and a neighbour spanning x = 0 to 200 give differences of 65,500
+and 65,300, which wrap to -36 and -236 and would add false intensity. With
+the clamp after an 18-bit difference both read 127 and the shot adds nothing.
+
+The bounds of E6 and E7 follow from the 13-bit profile: ``|q| <= 4,586`` and
+``|r| <= 4,569``, so neither truncation can overflow 16 bits.
+
+Background
+----------
+
+The background at a job's point is interpolated from the record's eight
+control points. ``c0`` to ``c3`` are the backscatter layer, on a square grid
+of pitch ``S = 2^spacing``. ``c4`` to ``c7`` are the fogging layer, on a grid
+of pitch ``4S``. Within each layer the four points are the corners of the
+grid cell that holds the point, in the order (x0, y0), (x1, y0), (x0, y1),
+(x1, y1). Each layer is interpolated bilinearly with 8-bit fractions:
+
+.. code-block:: text
+
+   fx1 = ((px << 8) >> spacing) & 255        fy1 likewise from py
+   fx2 = ((px << 8) >> (spacing + 2)) & 255  fy2 likewise
+   bl(a, b, c, d, fx, fy) = ( a * (256 - fx) * (256 - fy) + b * fx * (256 - fy)
+                            + c * (256 - fx) * fy       + d * fx * fy ) >> 16
+   G = (bl(c0, c1, c2, c3, fx1, fy1) + bl(c4, c5, c6, c7, fx2, fy2)) << 6
+
+``G`` is unsigned and at most 8,388,480. The shift puts the background on the
+same scale as the summed shot intensity of a dense neighbourhood, and it
+also lets the total reach the saturation limit.
+
+Neighbourhood
+-------------
+
+Shots are numbered by an 8-bit running shot count, which continues across
+frames and wraps from 255 to 0. Every comparison between counts is a signed
+8-bit modular difference, written ``diff(a, b) = signed8(a - b)``. Each job
+carries the count ``i`` of its own shot and its frame's first and last counts.
+A window slot holding count ``c`` is in range for the job when
+
+.. code-block:: text
+
+   max(diff(first, i), -12) <= diff(c, i) <= min(diff(last, i), 11)
+
+so the neighbourhood is shots ``i - 12`` to ``i + 11`` of the same frame,
+including the job's own shot. Slots outside the range never change a result.
+The differences stay within -31 to +19 for any slot and within -127 to +127
+for the frame bounds, so 8 bits are enough and the wrap from 255 to 0 is
+harmless. A plain unsigned comparison would not be: for a frame with first =
+250 and last = 20, the job on shot 255 would find no neighbour at all.
+
+Totals and decisions
+--------------------
+
+The base total ``B`` is the sum of ``r`` over the in-range neighbours. It
+cannot exceed 24 x 4,569 in magnitude, so it never saturates. Each decision
+compares the point's total
+
+.. code-block:: text
+
+   T = sat24(B + C + G)
+
+with the thresholds, where ``C`` is the intensity of the current candidate
+(zero at the first decision) and ``sat24`` clamps to -8,388,608 to 8,388,607.
+
+A corner job draws its candidates from the serif menu and a line-end job from
+the assist menu. Decision 1 uses ``T`` with no candidate:
+
+* ``T >= thr_low``: the job ends with no added shot.
+* ``T < thr_low``: the first candidate is menu entry
+  ``m = min(7, (thr_low - T) >> step_shift)``.
+
+Each later decision judges candidate ``m``:
+
+* ``thr_low <= T <= thr_high``: the job ends and adds candidate ``m``.
+* ``T > thr_high``: the job ends. It adds the previous candidate if there was
+  one, which missed low, and adds nothing if ``m`` was the first candidate.
+* ``T < thr_low``: if ``m`` is 7 or this was decision 5, the job ends and adds
+  candidate ``m``. Otherwise ``m`` steps to ``m + 1``.
+
+A job thus takes at most five decisions: the base total and four candidate
+re-evaluations. An empty candidate (below) has ``C = 0``, and a job that ends
+on an empty candidate adds nothing.
+
+Candidates and clipping
+-----------------------
+
+Menu entry ``(mw, mh, mdose)`` gives a rectangle centred on the point:
+
+.. code-block:: text
+
+   cx0 = px - (mw >> 1)     cx1 = cx0 + mw
+   cy0 = py - (mh >> 1)     cy1 = cy0 + mh
+
+The rectangle is clipped against every in-range neighbour ``n``, the job's
+own shot included. Each neighbour that overlaps the unclipped rectangle
+(``n.x < cx1``, ``cx0 < n.x + n.w`` and likewise in y) bounds one side, taken
+in this order:
+
+1. ``n.x + n.w <= px``: the left edge moves up to at least ``n.x + n.w``.
+2. ``n.x >= px``: the right edge moves down to at most ``n.x``.
+3. ``n.y + n.h <= py``: the bottom edge moves up to at least ``n.y + n.h``.
+4. ``n.y >= py``: the top edge moves down to at most ``n.y``.
+5. Otherwise the neighbour covers the point and bounds nothing.
+
+All neighbours are compared with the unclipped rectangle, so the result does
+not depend on their order and the clipper can compare all 32 slots at once.
+The clipped edges are then clamped to 0 and 65,535. The candidate is empty
+when its width or height is zero or less. Otherwise it is the shot
+``(cx0, cy0, cx1 - cx0, cy1 - cy0, mdose)``, and it is evaluated alone at the
+point through the same pipeline.
+
+For the lower-left corner of a lone shot, the own shot meets rule 2, so the
+serif keeps only its left half and sits outside the shot. For the bottom end
+of a vertical line it meets rule 4, and the assist sits below the line end.
+
+Top data flow
+=============
+
+Ingress and buffers
+-------------------
+
+``sce_ingress`` takes the stream into an 8-entry asynchronous FIFO from
+``fabric_clk`` to ``core_clk``, and its parser writes each frame into a bank
+pair: a shot bank (``sce_shot_buf``, 2 x 256x64) and a background bank
+(``sce_bg_buf``, 2 x 256x128). A new shot packet waits for a free bank pair.
+The parser also keeps, for each bank pair, the frame's first and last counts,
+job count, accepted record count and error flags. A bank pair is released
+when the collector has written the frame's trailer into the output ring,
+because the collector reads the input shots again from the shot bank.
+
+Shot broadcast
+--------------
+
+``sce_shot_feeder`` broadcasts shots to all tiles in running-count order on
+the broadcast bus, once the frame's shot packet is complete. Shot ``j`` goes
+out only when ``diff(j, o) <= 19``, where ``o`` is the count of the oldest
+job that the collector has not yet written out, dispatched or not. No slot
+that a job may still read is then overwritten. Frame k+1 follows frame k
+under the same rule, with no drain between them.
+
+Dispatch
+--------
+
+``sce_job_feeder`` derives the jobs from the shots, reads each job's record,
+and sends the job to a free tile. It dispatches the job on shot ``i`` only
+when
+
+* the frame's background is complete (or the frame was closed without it),
+* shot ``min(i + 11, last)`` has been broadcast, and
+* a reorder entry is free.
+
+Of the free tiles it picks the lowest-numbered one, so light work stays on
+tiles 0 and 1 and the other tiles' clocks stay off. Jobs on up to nine
+consecutive shots can then be in flight. The reorder
+buffer bounds the jobs in flight at 16, which is the eight tiles with one
+active and one queued job each. A job's tag is its reorder entry's index.
+
+Collector and output ring
+-------------------------
+
+``sce_collector`` allocates a reorder entry at dispatch, in job order, and
+fills it when the job's result returns from any tile. It writes the output in
+input order: the shot word (read again from the shot bank), then the added
+shots of that shot's jobs, each once its entry is filled. After the frame's
+last shot it writes the trailer and releases the bank pair. Entries are freed
+as they are written out.
+
+The two output SRAMs form one 512-word ring, because one frame can give up to
+385 words (128 line-end shots, 256 added shots and the trailer). The
+collector stalls while the ring is full. ``sce_egress`` reads the ring behind
+it into an 8-entry asynchronous FIFO to ``fabric_clk``. The collector also
+pushes the ring address of each trailer into a small queue, so that egress
+can mark the trailer with ``tuser`` and ``tlast``.
+
+Shared ports
+------------
+
+Each SRAM has one port. Requests meet as follows, and the priority is fixed.
+
+* Shot bank: the parser writes a bank only while it is filling it, before
+  any reader uses that frame. The collector's read wins over the shot
+  feeder's, because the collector frees resources and the feeder only waits.
+* Background bank: written by the parser, then read by the job feeder only.
+* Output ring: the collector's write wins over the egress read.
+
+Tile
+====
+
+A tile holds the shot window, the configuration and the evaluators.
+
+==================  ======================================================
+unit                job
+==================  ======================================================
+sce_window          32 slots, each with a shot, its count and a valid bit
+sce_profile_table   the 16-segment table, with four reads per evaluator
+sce_ctrl_points     the job's control points and its background ``G``
+sce_evaluator       one shot's intensity ``r`` at the point per cycle
+sce_accumulate      the saturating total, one cycle per step
+sce_decision        thresholds, menu stepping, the end of the job
+sce_clipper         the candidate against all 32 slots at once
+sce_job_ctrl        job queue, iterations and the result
+==================  ======================================================
+
+A shot beat writes slot ``count mod 32`` with the shot and its count. A job
+runs as follows:
+
+1. The job's shot is read from its slot and the point is formed. The
+   background ``G`` is interpolated in the meantime.
+2. The base pass reads the 24 slots from ``i - 12`` to ``i + 11``,
+   ``N_EVAL`` a cycle, through the evaluators. Out-of-range slots give zero.
+   At ``N_EVAL = 2`` this takes 12 cycles plus 9 of pipeline.
+3. Each decision compares ``T`` with the thresholds.
+4. A new candidate is clipped (3 cycles), evaluated alone (9 cycles), and
+   judged (2 cycles): 14 cycles from one decision to the next, against the
+   limit of 20.
+
+At three decisions a job takes about 60 cycles, so the eight tiles retire a
+job about every 8 cycles against the required 16. The ingress, at 2.25 beats
+a job and 500 MHz, needs 4.5 core cycles a job and does not bind.
+
+``N_EVAL`` (1 to 4) is the sizing parameter. Results do not depend on it,
+since the base total cannot saturate.
+
+Tile buses
+----------
+
+All tile ports are registered at the tile's edge on both sides.
+
+Broadcast (top to every tile), one beat a cycle while ``bcast_valid`` is high:
+
+=================  =====  =====================================================
+signal             width  meaning
+=================  =====  =====================================================
+bcast_valid        1      a beat is present
+bcast_cfg          1      1 for a configuration beat, 0 for a shot
+bcast_count        8      running count of the shot
+bcast_data         64     the shot, or address (63:48) and data (47:0)
+=================  =====  =====================================================
+
+Dispatch (top to tile k): a job is five beats in consecutive cycles on
+``disp_data[31:0]`` with ``disp_valid`` high.
+
+====  ======================================================================
+beat  content
+====  ======================================================================
+0     tag (31:28), shot count (27:20), first (19:12), last (11:4), code (3:1)
+1     ``c1``, ``c0`` (31:16, 15:0)
+2     ``c3``, ``c2``
+3     ``c5``, ``c4``
+4     ``c7``, ``c6``
+====  ======================================================================
+
+``tile_free`` is high while the tile's queue slot is empty. The top starts a
+job on a tile only when its ``tile_free`` is high and it has started no job
+on that tile in the previous 8 cycles. A tile drops ``tile_free`` within 6
+cycles of a job's first beat.
+
+Result (tile to top): three beats in consecutive cycles with ``res_valid``
+high. Beat 0 holds the tag (31:28) and the added flag (27). Beats 1 and 2 hold
+bits 63:32 and 31:0 of the added shot, zero when nothing was added. A tile
+starts results at least 16 cycles apart, so the collector needs no
+back-pressure.
+
+Clocks, resets, gating and test
+===============================
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) runs the whole data path, the SRAMs and the tiles.
+``fabric_clk`` (500 MHz) runs the stream ports. They are asynchronous, and
+only the two FIFOs and the reset synchronizers cross between them.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
+and released through two-flop synchronizers (``sce_reset_sync``) in each
+domain.
+
+* Either reset resets all core logic, the tiles, and both halves of both
+  FIFOs. A fabric reset alone must also clear the core, or the parser would
+  append the shots of a new frame to a half-received one, and the collector
+  would resume an older frame's output.
+* The ingress port's packet state and the egress output stage are in
+  ``fabric_clk`` and are cleared only by ``fabric_rst_n``.
+* ``s_axis_tready`` is low while either reset is active. If a core reset alone
+  cuts an incoming packet, the port accepts and drops the rest of that packet
+  through ``tlast`` once the reset ends, so the remainder is not read as a
+  new packet.
+* ``m_axis_tvalid`` is low while either reset is active, with one exception.
+  A beat that is already offered when a core reset alone starts stays
+  offered until it is taken, as AXI4-Stream requires. If that left a packet
+  open, the port then ends it with a trailer that carries only ``CUT``.
+* Packets in flight when a reset starts are lost. The configuration must be
+  loaded again after any reset.
+
+Each reset must be held for at least 4 ns, two ``fabric_clk`` cycles. Since
+assertion is asynchronous and release takes two edges, the internal resets
+then last at least four ``core_clk`` cycles and two ``fabric_clk`` cycles.
+Four core cycles cover the tile reset register, the root-gate enable and one
+gated edge with the tile reset asserted. Two fabric cycles give every
+fabric-side flop an edge in reset.
+
+Clock gating
+------------
+
+Each tile has a root clock gate (``sce_tile_gate``) beside its clock pin. Its
+enable flop is set two cycles ahead of any broadcast, dispatch or
+configuration beat for the tile, and held while the tile has a job or a
+result outstanding and for four cycles after the tile's last beat. It is
+clocked from the same early branch as the gate. The enable is also held on
+while the synchronized core reset or the tile's reset register is asserted,
+and for one cycle after, because the tile's flops have synchronous resets and
+would otherwise never see an edge in reset.
+
+Inside the tile and the top, flops with an enable are gated by Yosys
+``clockgate`` onto the kit's ICG, and pipeline registers load on their
+stage's valid, so that at least 95% of flops are behind a gate. Each SRAM's
+clock is gated by its chip enable inside its wrapper.
+
+Scan
+----
+
+Scan uses the kit's muxed scan flops with synchronous resets, since ASAP7 has
+no scan flop with an asynchronous reset. The reset synchronizers keep their
+asynchronous resets and stay out of the chains. Each tile has four chains,
+fed in parallel from ``scan_in[3:0]``. ``scan_out[3:0]`` is the majority of
+the eight tiles' outputs, and ``scan_mismatch[k]`` flags tile k whenever it
+differs from the majority on any chain. This is the comparison scheme of
+"Parallelized Network-on-Chip-Reused Test Access Mechanism for Multiple
+Identical Cores", section III. The top's own flops form chains 4 to 6 on
+``core_clk``, none longer than a tile chain, and chain 7 on ``fabric_clk``.
+``scan_mode`` holds the clock gates open and makes the reset synchronizers
+transparent. No chain ends on a synchronizer's first stage.
+
+In the RTL the scan ports are declared and the outputs driven by the vote
+from the tiles' ``scan_out``, which the tile drives low until its chains are
+stitched.
