@@ -120,20 +120,18 @@ A configuration beat carries a register address in bits 63:48 and data in
 bits 47:0. Unlisted addresses are ignored. Every register resets to zero, so
 the host must load the configuration after any reset.
 
-===============  =============  ============  ==========================================
-address          register       data bits     meaning
-===============  =============  ============  ==========================================
-0x0000 - 0x000F  ``profile[k]`` 19:8, 7:0     base (12 bits) and slope (8 bits) of segment k
-0x0010           ``thr_low``    23:0          low threshold, signed
-0x0011           ``thr_high``   23:0          high threshold, signed
-0x0012           ``step_shift`` 4:0           menu start step
-0x0013           ``spacing``    3:0           control-point spacing exponent
-0x0014           ``line_width`` 11:0          line-end width limit
-0x0020 - 0x0027  ``serif[k]``   31:20, 19:8,  width, height and dose of serif entry k
-                                7:0
-0x0028 - 0x002F  ``assist[k]``  31:20, 19:8,  width, height and dose of assist entry k
-                                7:0
-===============  =============  ============  ==========================================
+===============  ==============  ================  ==============================================
+address          register        data bits         meaning
+===============  ==============  ================  ==============================================
+0x0000 - 0x000F  ``profile[k]``  19:8, 7:0         base (12 bits) and slope (8 bits) of segment k
+0x0010           ``thr_low``     23:0              low threshold, signed
+0x0011           ``thr_high``    23:0              high threshold, signed
+0x0012           ``step_shift``  4:0               menu start step
+0x0013           ``spacing``     3:0               control-point spacing exponent
+0x0014           ``line_width``  11:0              line-end width limit
+0x0020 - 0x0027  ``serif[k]``    31:20, 19:8, 7:0  width, height and dose of serif entry k
+0x0028 - 0x002F  ``assist[k]``   31:20, 19:8, 7:0  width, height and dose of assist entry k
+===============  ==============  ================  ==============================================
 
 A configuration packet waits in the parser until every earlier job has
 retired and every earlier frame's trailer is in the output ring. Its beats
