@@ -1,0 +1,59 @@
+# sce_tile: one of the eight shape-correction tiles
+
+set design sce_tile
+
+# RTL as the sign-off design description lists it
+proc design_files {json} {
+    set channel [open $json]
+    set text [read $channel]
+    close $channel
+    if {![regexp {"files":\s*\[([^\]]*)\]} $text -> listing]} {
+        error "$json has no file list"
+    }
+    return [regexp -all -inline {[^\s",]+} $listing]
+}
+set rtl_files [design_files designs/sce_tile.json]
+set parameters {}
+set black_boxes {}
+set macros {}
+set keep_modules {
+    sce_window sce_profile_table sce_ctrl_points sce_evaluator
+    sce_accumulate sce_decision sce_clipper sce_job_ctrl
+}
+
+# Synthesis
+set synth_period_ps 1000
+set synth_vts {R L}
+set flow_vts {R L}
+set clock_gate_min_flops 3
+
+# Floorplan
+set utilization 0.58
+set aspect_ratio 0.45
+set core_margin 1.08
+set min_layer M1
+set max_layer M5
+set pin_layer M5
+
+# Placement
+set place_density 0.64
+
+# Modes, the first is the one the flow times
+set sdc(func) constraints/sce_tile.func.sdc
+set sdc(shift) constraints/sce_tile.shift.sdc
+
+# Stages
+set stages [dict create \
+    synth     [dict create tool yosys script flow/synth/synth.tcl \
+                   inputs [concat $rtl_files flow/synth/abc.script designs/sce_tile.json] \
+                   settings {design rtl_files parameters black_boxes macros keep_modules
+                             synth_period_ps synth_vts clock_gate_min_flops} \
+                   outputs synth.v] \
+    floorplan [dict create tool openroad script flow/sce_tile/floorplan.tcl after synth \
+                   inputs [list flow/sce_tile/pins.tcl flow/sce_tile/pdn.tcl $sdc(func)] \
+                   outputs {2_floorplan.odb sce_tile.lef}] \
+    gpl       [dict create tool openroad script flow/sce_tile/gpl.tcl after floorplan \
+                   inputs [list $sdc(func)] outputs 3_gpl.odb] \
+    place     [dict create tool openroad script flow/sce_tile/place.tcl after gpl \
+                   inputs [list $sdc(func)] outputs 3_place.odb] \
+]

@@ -1,0 +1,42 @@
+# Synthesis of both levels and the tile's flow
+
+STAGE := tclsh flow/lib/stage.tcl
+FLOW_THREADS ?= 6
+export FLOW_THREADS
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+TILE_DIR := build/flow/sce_tile
+
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile tile-views synth-top ci-flow check-floorplan-tile
+
+synth-tile:
+	$(STAGE) sce_tile synth
+
+floorplan-tile: synth-tile
+	$(STAGE) sce_tile floorplan
+
+gpl-tile: floorplan-tile
+	$(STAGE) sce_tile gpl
+
+place-tile: gpl-tile
+	$(STAGE) sce_tile place
+
+tile-views: place-tile
+	$(STAGE) sce_tile views_slow
+	$(STAGE) sce_tile views_typical
+	$(STAGE) sce_tile views_fast
+
+synth-top:
+	$(STAGE) sce synth
+
+# The tile through global placement, held to its constraints in both modes
+ci-flow: gpl-tile
+	for mode in func shift; do \
+	    FLOW_BLOCK=sce_tile FLOW_STAGE=ci FLOW_OUT=$(TILE_DIR) FLOW_MODE=$$mode FLOW_CHECK_DB=$(TILE_DIR)/3_gpl.odb \
+	        $(OPENROAD) flow/lib/ci_check.tcl > $(TILE_DIR)/logs/ci_$$mode.log 2>&1 \
+	        || { tail -n 40 $(TILE_DIR)/logs/ci_$$mode.log; exit 1; }; \
+	    tail -n 1 $(TILE_DIR)/logs/ci_$$mode.log; \
+	done
+
+check-floorplan-tile:
+	FLOW_BLOCK=sce_tile FLOW_STAGE=check FLOW_OUT=$(TILE_DIR) \
+	    $(OPENROAD) scripts/check_floorplan.tcl $(TILE_DIR)/3_gpl.odb
