@@ -1,0 +1,59 @@
+// Two background banks, written by the parser and read by the job feeder
+
+module sce_bg_buf (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_mode,
+
+  input  logic              write,
+  input  logic              write_bank,
+  input  logic [7:0]        write_address,
+  input  logic [127:0]      write_data,
+
+  input  logic              read,
+  input  logic              read_bank,
+  input  logic [7:0]        read_address,
+
+  output logic [1:0][127:0] read_data
+);
+
+  logic [1:0]      chip_enable;
+  logic [1:0]      write_enable;
+  logic [1:0][7:0] address;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_enable[b] = write && (write_bank == 1'(b));
+      chip_enable[b] = write_enable[b] || (read && read_bank == 1'(b));
+      address[b] = write_enable[b] ? write_address : read_address;
+    end
+  end
+
+  sce_sram_256x128 u_bank_0 (
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .chip_enable  (chip_enable[0]),
+    .write_enable (write_enable[0]),
+    .address      (address[0]),
+    .write_data   (write_data),
+    .read_data    (read_data[0])
+  );
+
+  sce_sram_256x128 u_bank_1 (
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .chip_enable  (chip_enable[1]),
+    .write_enable (write_enable[1]),
+    .address      (address[1]),
+    .write_data   (write_data),
+    .read_data    (read_data[1])
+  );
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n && write && read) begin
+      assert (write_bank != read_bank) else $error("job feeder reads a background bank being filled");
+    end
+  end
+
+endmodule

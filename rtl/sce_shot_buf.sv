@@ -1,0 +1,81 @@
+// Two shot banks, written by the parser and read by the collector and the shot feeder
+
+module sce_shot_buf (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_mode,
+
+  input  logic             write,
+  input  logic             write_bank,
+  input  logic [7:0]       write_address,
+  input  logic [63:0]      write_data,
+
+  input  logic             collector_read,
+  input  logic             collector_bank,
+  input  logic [7:0]       collector_address,
+
+  input  logic             feeder_read,
+  input  logic             feeder_bank,
+  input  logic [7:0]       feeder_address,
+  output logic             feeder_grant,
+
+  output logic [1:0][63:0] read_data
+);
+
+  logic [1:0]      chip_enable;
+  logic [1:0]      write_enable;
+  logic [1:0][7:0] address;
+
+  // port priority: parser write, collector read, feeder read
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      chip_enable[b] = 1'b0;
+      write_enable[b] = 1'b0;
+      address[b] = feeder_address;
+      if (write && write_bank == 1'(b)) begin
+        chip_enable[b] = 1'b1;
+        write_enable[b] = 1'b1;
+        address[b] = write_address;
+      end else if (collector_read && collector_bank == 1'(b)) begin
+        chip_enable[b] = 1'b1;
+        address[b] = collector_address;
+      end else if (feeder_read && feeder_bank == 1'(b)) begin
+        chip_enable[b] = 1'b1;
+      end
+    end
+  end
+
+  assign feeder_grant = feeder_read
+                     && !(collector_read && collector_bank == feeder_bank)
+                     && !(write && write_bank == feeder_bank);
+
+  sce_sram_256x64 u_bank_0 (
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .chip_enable  (chip_enable[0]),
+    .write_enable (write_enable[0]),
+    .address      (address[0]),
+    .write_data   (write_data),
+    .read_data    (read_data[0])
+  );
+
+  sce_sram_256x64 u_bank_1 (
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .chip_enable  (chip_enable[1]),
+    .write_enable (write_enable[1]),
+    .address      (address[1]),
+    .write_data   (write_data),
+    .read_data    (read_data[1])
+  );
+
+  // checks
+  // A bank is filled before any reader uses its frame.
+  always_ff @(posedge clk) begin
+    if (rst_n && write) begin
+      assert (!(collector_read && collector_bank == write_bank)) else $error("collector reads a shot bank being filled");
+      assert (!(feeder_read && feeder_bank == write_bank)) else $error("shot feeder reads a shot bank being filled");
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+// Simulation model of the kit's fakeram_256x128 macro
+// A write stores wd_in and leaves rd_out unchanged. With ce_in low rd_out holds.
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [127:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
