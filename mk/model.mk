@@ -1,7 +1,6 @@
 # Reference model and the bench's cases
 
 PYTHON ?= python3
-MODEL_BUILD := build/model
 
 .PHONY: model model-test model-cases
 
@@ -11,5 +10,4 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 model-cases: model-test
-	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases
