@@ -38,5 +38,5 @@ ci-flow: gpl-tile
 	done
 
 check-floorplan-tile:
-	FLOW_BLOCK=sce_tile FLOW_STAGE=check FLOW_OUT=$(TILE_DIR) \
-	    $(OPENROAD) scripts/check_floorplan.tcl $(TILE_DIR)/3_gpl.odb
+	FLOW_BLOCK=sce_tile FLOW_CHECK_DB=$(TILE_DIR)/3_gpl.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl

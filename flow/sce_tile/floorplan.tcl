@@ -9,8 +9,9 @@ read_constraints func
 
 # Scan flops
 # Every plain flop becomes its muxed-scan twin now, so that placement and
-# timing see the final cells. SE goes to scan_en; SI stays open until the
-# chains are stitched after placement.
+# timing see the final cells, and SE goes to scan_en. Until the chains are
+# stitched after placement, SI takes the flop's own QN. That keeps every SI
+# timed and loads QN about as a chain will, without pulling flops together.
 set block_db [ord::get_db_block]
 set database [ord::get_db]
 set scan_enable [$block_db findNet scan_en]
@@ -32,6 +33,7 @@ foreach inst [$block_db getInsts] {
         if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
     }
     [$flop findITerm SE] connect $scan_enable
+    if {[dict get $nets QN] ne "NULL"} { [$flop findITerm SI] connect [dict get $nets QN] }
     incr swapped
 }
 puts "scan flops: $swapped"

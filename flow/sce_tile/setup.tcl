@@ -34,6 +34,9 @@ set core_margin 1.08
 set min_layer M1
 set max_layer M5
 set pin_layer M5
+set supply_pin_layer M5
+set pin_sides {* south}
+set scan_chains {0 1 2 3}
 
 # Placement
 set place_density 0.64

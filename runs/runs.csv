@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+synth_tile_n1,sce_tile,synth,,,,,,7286,60024,5fcd1b3
+synth_tile_n2,sce_tile,synth,,,,,,8401,70135,5fcd1b3
+synth_tile_n3,sce_tile,synth,,,,,,9545,80221,5fcd1b3
+synth_tile_n4,sce_tile,synth,,,,,,10732,90786,5fcd1b3
+synth_top,sce,synth,,,,,,2321,15938,5fcd1b3
