@@ -96,6 +96,30 @@ def unpack_trailer(word):
             "jobs": (word >> 16) & 0xFFFF, "added": word & 0xFFFF}
 
 
+def pack_dispatch(tag, job):
+    """The five 32-bit dispatch beats of a job."""
+    record = job.record
+    head = ((tag & 0xF) << 28 | (job.count & 0xFF) << 20 | (job.first & 0xFF) << 12
+            | (job.last & 0xFF) << 4 | (job.code & 0x7) << 1)
+    return [head] + [(record[k + 1] & 0xFFFF) << 16 | (record[k] & 0xFFFF) for k in range(0, 8, 2)]
+
+
+def unpack_dispatch(beats):
+    head = beats[0]
+    record = []
+    for word in beats[1:5]:
+        record += [word & 0xFFFF, (word >> 16) & 0xFFFF]
+    job = Job((head >> 20) & 0xFF, (head >> 12) & 0xFF, (head >> 4) & 0xFF, (head >> 1) & 0x7, tuple(record))
+    return (head >> 28) & 0xF, job
+
+
+def pack_result(tag, added):
+    """The three 32-bit result beats of a finished job."""
+    word = pack_shot(added) if added is not None else 0
+    flag = int(added is not None)
+    return [(tag & 0xF) << 28 | flag << 27, word >> 32, word & 0xFFFFFFFF]
+
+
 # configuration
 
 class Config:

@@ -284,6 +284,22 @@ def trailers(beats):
     return [m.unpack_trailer(beat.data) for beat in beats if beat.tuser == m.TUSER_TRAILER]
 
 
+class TileBuses(unittest.TestCase):
+
+    def test_dispatch(self):
+        job = Job(0xAB, 0xA0, 0xC3, 5, (1, 2, 3, 4, 5, 6, 7, 0xFFFF))
+        beats = m.pack_dispatch(9, job)
+        self.assertEqual(beats[0], 0x9AB_A0_C3_A)
+        self.assertEqual(beats[1], 0x0002_0001)
+        self.assertEqual(beats[4], 0xFFFF_0007)
+        self.assertEqual(m.unpack_dispatch(beats), (9, job))
+
+    def test_result(self):
+        self.assertEqual(m.pack_result(3, None), [0x3000_0000, 0, 0])
+        shot = Shot(0x1234, 0x5678, 0x9AB, 0xCDE, 0xF1)
+        self.assertEqual(m.pack_result(15, shot), [0xF800_0000, 0x1234_5678, 0x9ABC_DEF1])
+
+
 class Stream(unittest.TestCase):
 
     def setUp(self):
