@@ -497,7 +497,6 @@ def case_edges(rng):
     stimulus.config(config)
     region = (30000, 30000)
 
-    # three frames on one spot, back to back
     # the frame before ends where the middle one starts, and the one after starts where it ends
     middle = Frame(dense_layout(rng, region, 60, 80, config.line_width, row_width=900), config)
     layout = dense_layout(rng, region, 60, 80, config.line_width, row_width=900)
@@ -855,10 +854,10 @@ def case_review(rng):
     top = (65535,) * 8
     low_total = lambda r, t: (len(t) == 2 and t[1]["T"] == m.SAT_MAX and t[1]["verdict"] == "in"
                               and t[0]["B"] + t[1]["C"] + t[0]["G"] > m.SAT_MAX)
-    units = [(*find_unit(saturating, 9000, 60000, low_total, top, levels=1, lowest_dose=5), 0, low_total)]
+    shots, record = find_unit(saturating, 9000, 60000, low_total, top, levels=1, lowest_dose=5)
     high_total = lambda r, t: len(t) == 1 and t[0]["B"] + t[0]["G"] > m.SAT_MAX
-    units.append(([Shot(15000, 60000, 200, 200, 255)], 0, top, high_total))
-    units[0] = (units[0][0], 0, units[0][1], low_total)
+    units = [(shots, 0, record, low_total),
+             ([Shot(15000, 60000, 200, 200, 255)], 0, top, high_total)]
     frame = assemble(saturating, units)
     stimulus.config(saturating, PROBE_REGISTERS)
     stimulus.frame(frame)
