@@ -96,10 +96,13 @@ The parser takes packets strictly in stream order. None of the cases below
 can stall the stream, and each one is reported in a trailer flag.
 
 * A shot is accepted while the frame's job count stays at or below 256.
-  Later shots of the packet are dropped and the frame gets ``OVERSIZE``.
+  Once a shot is dropped, every later shot of that packet is dropped too,
+  even one whose jobs would still fit, and the frame gets ``OVERSIZE``.
+  Dropped shots take no running count.
 * A background packet with fewer complete records than jobs gets
-  ``SHORT_BG``. Jobs without a record use a zero background. An odd last beat
-  is not a record.
+  ``SHORT_BG``. Jobs without a complete record use zero for all eight control
+  points. An odd last beat is not a record and is ignored, so on its own it
+  sets neither ``SHORT_BG`` nor ``LONG_BG``.
 * A background packet with more records than jobs gets ``LONG_BG``. The
   extra records are dropped.
 * A frame is closed by its background packet's ``tlast``. A configuration
@@ -111,13 +114,16 @@ can stall the stream, and each one is reported in a trailer flag.
   ``tlast``. ``STRAY_BG`` is set in the trailer of the next frame that the
   parser closes.
 * A packet of kind 3 is dropped through ``tlast``. ``UNKNOWN_KIND`` is set in
-  the trailer of the next frame that the parser closes.
+  the trailer of the next frame that the parser closes. It does not close a
+  frame that waits for its background, so the flag goes into that frame's
+  trailer.
 
 Configuration
 -------------
 
 A configuration beat carries a register address in bits 63:48 and data in
-bits 47:0. Unlisted addresses are ignored. Every register resets to zero, so
+bits 47:0. Unlisted addresses and data bits above a field are ignored, and
+the writes of one packet apply in order. Every register resets to zero, so
 the host must load the configuration after any reset.
 
 ===============  ==============  ================  ==============================================
@@ -216,8 +222,8 @@ x = 65,500 and a neighbour spanning x = 0 to 200 give differences of 65,500
 and 65,300, which wrap to -36 and -236 and would add false intensity. With
 the clamp after an 18-bit difference both read 127 and the shot adds nothing.
 
-The bounds of E6 and E7 follow from the 13-bit profile: ``|q| <= 4,586`` and
-``|r| <= 4,569``, so neither truncation can overflow 16 bits.
+The bounds of E6 and E7 follow from the 13-bit profile: ``|q| <= 4,585`` and
+``|r| <= 4,567``, so neither truncation can overflow 16 bits.
 
 Background
 ----------
@@ -244,8 +250,9 @@ also lets the total reach the saturation limit.
 Neighbourhood
 -------------
 
-Shots are numbered by an 8-bit running shot count, which continues across
-frames and wraps from 255 to 0. Every comparison between counts is a signed
+Shots are numbered by an 8-bit running shot count, which starts at 0 after
+reset, advances on every accepted shot, continues across frames and wraps
+from 255 to 0. Every comparison between counts is a signed
 8-bit modular difference, written ``diff(a, b) = signed8(a - b)``. Each job
 carries the count ``i`` of its own shot and its frame's first and last counts.
 A window slot holding count ``c`` is in range for the job when
@@ -286,7 +293,10 @@ Each later decision judges candidate ``m``:
 
 * ``thr_low <= T <= thr_high``: the job ends and adds candidate ``m``.
 * ``T > thr_high``: the job ends. It adds the previous candidate if there was
-  one, which missed low, and adds nothing if ``m`` was the first candidate.
+  one, which missed low, and adds nothing if ``m`` was the first candidate or
+  the previous candidate was empty. This test comes first, so a total above
+  ``thr_high`` is an overshoot even when ``thr_high`` is set below
+  ``thr_low``.
 * ``T < thr_low``: if ``m`` is 7 or this was decision 5, the job ends and adds
   candidate ``m``. Otherwise ``m`` steps to ``m + 1``.
 
