@@ -143,7 +143,9 @@ A configuration packet waits in the parser until every earlier job has
 retired and every earlier frame's trailer is in the output ring. Its beats
 are then broadcast to all tiles, one a cycle, and the top keeps its own copy
 of ``line_width``. A frame therefore never sees two configurations, and the
-array drains only for a configuration packet.
+array drains only for a configuration packet. A frame that the
+configuration packet closes with ``MISSING_BG`` still runs under the
+configuration in force before it.
 
 Egress words
 ------------
