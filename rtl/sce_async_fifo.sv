@@ -97,13 +97,13 @@ module sce_async_fifo #(
   assign pop_data = entry[read_pointer[2:0]];
 
   // checks
-  always_ff @(posedge write_clk) begin
+  always @(posedge write_clk) begin
     if (write_rst_n) begin
       assert (!(push && full)) else $error("push into a full FIFO");
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always @(posedge read_clk) begin
     if (read_rst_n) begin
       assert (!(pop && empty)) else $error("pop from an empty FIFO");
     end

@@ -50,7 +50,7 @@ module sce_bg_buf (
   );
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && write && read) begin
       assert (write_bank != read_bank) else $error("job feeder reads a background bank being filled");
     end

@@ -118,8 +118,7 @@ module sce_collector (
         result_data_q[k] <= result_data[k];
       end
       if (result_valid_q[k] && result_count[k] == 2'd0) begin
-        result_tag[k] <= result_data_q[k][31:28];
-        result_added[k] <= result_data_q[k][27];
+        {result_tag[k], result_added[k]} <= 5'(result_data_q[k] >> 27);
       end
       if (result_valid_q[k] && result_count[k] == 2'd1) begin
         result_high[k] <= result_data_q[k];
@@ -260,7 +259,11 @@ module sce_collector (
           if (retire && entry_shot_last[head_pointer]) begin
             oldest_count <= oldest_count + 8'd1;
             shot_index <= shot_index + 8'd1;
-            state <= entry_frame_last[head_pointer] ? TRAILER : READ;
+            if (entry_frame_last[head_pointer]) begin
+              state <= TRAILER;
+            end else begin
+              state <= READ;
+            end
           end
         end
         TRAILER: begin
@@ -319,7 +322,7 @@ module sce_collector (
   assign trailer_address = ring_address;
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       if (allocate) begin
         assert (!reorder_full) else $error("reorder buffer overflow");

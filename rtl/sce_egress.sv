@@ -186,13 +186,13 @@ module sce_egress (
   assign m_axis_tlast = out_trailer;
 
   // checks
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     if (core_rst_n && stage2_valid) begin
       assert (!fifo_full) else $error("egress FIFO overrun");
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
+  always @(posedge fabric_clk) begin
     if (fabric_port_rst_n && fifo_pop) begin
       assert (link_up) else $error("egress FIFO read while the core side is in reset");
     end

@@ -126,7 +126,7 @@ module sce_ingress (
   );
 
   // checks
-  always_ff @(posedge fabric_clk) begin
+  always @(posedge fabric_clk) begin
     if (accept) begin
       assert (fabric_port_rst_n && fabric_link_rst_n && link_up) else $error("ingress beat accepted in reset");
     end

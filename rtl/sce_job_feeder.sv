@@ -255,7 +255,7 @@ module sce_job_feeder (
   end
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && decide && job_step == '0 && job_index == '0) begin
       assert (job_count == frame_first[job_bank]) else $error("job count out of step with the frame");
     end

@@ -49,9 +49,10 @@ module sce_parser (
   localparam int MISSING_BG   = 0;
   localparam int SHORT_BG     = 1;
   localparam int LONG_BG      = 2;
-  localparam int OVERSIZE     = 3;
   localparam int UNKNOWN_KIND = 4;
   localparam int STRAY_BG     = 5;
+
+  localparam logic [7:0] OVERSIZE_FLAG = 8'h08;
 
   localparam logic [15:0] LINE_WIDTH_ADDRESS = 16'h0014;
 
@@ -102,6 +103,7 @@ module sce_parser (
 
   logic        narrow_x;
   logic        narrow_y;
+  logic [8:0]  fill_records;
   logic [9:0]  jobs_after;
   logic        shot_accept;
   logic        shot_drop;
@@ -239,8 +241,9 @@ module sce_parser (
     endcase
   end
 
-  assign record_write = record_complete && (frame_records[fill_bank] < frame_jobs[fill_bank]);
-  assign records_after = frame_records[fill_bank] + {8'd0, record_write};
+  assign fill_records = frame_records[fill_bank];
+  assign record_write = record_complete && (fill_records < frame_jobs[fill_bank]);
+  assign records_after = fill_records + {8'd0, record_write};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,7 +330,7 @@ module sce_parser (
             frame_jobs[b] <= jobs_after[8:0];
           end
           if (shot_drop) begin
-            frame_flags[b][OVERSIZE] <= 1'b1;
+            frame_flags[b] <= frame_flags[b] | OVERSIZE_FLAG;
           end
           if (shots_done) begin
             bank_state[b] <= BANK_WAIT_BG;
@@ -369,13 +372,13 @@ module sce_parser (
 
   assign background_write = record_write;
   assign background_write_bank = fill_bank;
-  assign background_write_address = frame_records[fill_bank][7:0];
+  assign background_write_address = fill_records[7:0];
   assign background_write_data = {data, record_low};
 
   assign config_data = data;
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && release_valid) begin
       assert (bank_state[release_bank] == BANK_CLOSED) else $error("release of a bank that is not closed");
     end

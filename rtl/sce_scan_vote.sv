@@ -9,20 +9,17 @@ module sce_scan_vote (
   output logic [7:0]      scan_mismatch
 );
 
-  logic [3:0][3:0] ones;
+  logic [3:0][7:0] chain;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      ones[c] = '0;
-      for (int t = 0; t < 8; t++) begin
-        ones[c] = ones[c] + {3'd0, tile_scan_out[t][c]};
-      end
-      scan_out[c] = (ones[c] > 4'd4);
+  for (genvar c = 0; c < 4; c++) begin : g_chain
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+      assign chain[c][t] = tile_scan_out[t][c];
     end
+    assign scan_out[c] = ($countones(chain[c]) > 4);
+  end
 
-    for (int t = 0; t < 8; t++) begin
-      scan_mismatch[t] = (tile_scan_out[t] != scan_out);
-    end
+  for (genvar t = 0; t < 8; t++) begin : g_mismatch
+    assign scan_mismatch[t] = (tile_scan_out[t] != scan_out);
   end
 
 endmodule

@@ -71,7 +71,7 @@ module sce_shot_buf (
 
   // checks
   // A bank is filled before any reader uses its frame.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && write) begin
       assert (!(collector_read && collector_bank == write_bank)) else $error("collector reads a shot bank being filled");
       assert (!(feeder_read && feeder_bank == write_bank)) else $error("shot feeder reads a shot bank being filled");

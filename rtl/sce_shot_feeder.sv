@@ -160,7 +160,7 @@ module sce_shot_feeder (
   assign wake = issue || config_accept || stage1_shot || stage1_config || stage2_shot;
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(stage2_shot && stage1_config)) else $error("configuration beat meets a shot on the broadcast");
     end

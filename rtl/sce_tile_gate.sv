@@ -69,7 +69,7 @@ module sce_tile_gate (
   );
 
   // checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(job_start && !tile_rst_n)) else $error("job started on a tile in reset");
       assert (!(result_done && outstanding == '0)) else $error("result from a tile with no job");
