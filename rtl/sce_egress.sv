@@ -60,6 +60,7 @@ module sce_egress (
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_trailer;
+  logic        out_cut;
   logic        packet_open;
   logic        cut_pending;
   logic        transfer;
@@ -145,6 +146,7 @@ module sce_egress (
     if (!fabric_port_rst_n) begin
       out_valid <= 1'b0;
       out_trailer <= 1'b0;
+      out_cut <= 1'b0;
       packet_open <= 1'b0;
       cut_pending <= 1'b0;
     end else begin
@@ -164,16 +166,18 @@ module sce_egress (
 
       if (send_cut) begin
         out_trailer <= 1'b1;
+        out_cut <= 1'b1;
       end else if (fifo_pop) begin
         out_trailer <= fifo_data[64];
+        out_cut <= 1'b0;
       end
     end
   end
 
+  // The CUT trailer is muxed in after the data register, so that the register
+  // keeps a plain load enable and stays behind a clock gate.
   always_ff @(posedge fabric_clk) begin
-    if (send_cut) begin
-      out_data <= CUT_TRAILER;
-    end else if (fifo_pop) begin
+    if (fifo_pop) begin
       out_data <= fifo_data[63:0];
     end
   end
@@ -181,7 +185,7 @@ module sce_egress (
   // The output is dropped at once by the fabric reset. A core reset alone
   // leaves an offered beat in place, as AXI4-Stream requires.
   assign m_axis_tvalid = out_valid && fabric_port_rst_n;
-  assign m_axis_tdata = out_data;
+  assign m_axis_tdata = out_cut ? CUT_TRAILER : out_data;
   assign m_axis_tuser = out_trailer ? 2'd2 : 2'd0;
   assign m_axis_tlast = out_trailer;
 
