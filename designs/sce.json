@@ -57,6 +57,10 @@
   "bench": {
     "top": "sce_tb",
     "files": [
+      "tb/sce_tb_pkg.sv",
+      "tb/sce_axis_source.sv",
+      "tb/sce_axis_sink.sv",
+      "tb/sce_port_monitor.sv",
       "tb/sce_tb.sv"
     ],
     "inc": [],
@@ -65,8 +69,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=two_tile",
+      "+test=errors +seed=3",
+      "+test=limits",
+      "+test=backpressure +seed=5",
+      "+test=reset_core +seed=11",
+      "+test=reset_fabric +seed=12",
+      "+test=reset_both +seed=13",
+      "+test=reset_core +seed=21",
+      "+test=reset_fabric +seed=22",
+      "+test=reset_both +seed=23"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/sce_model.py",

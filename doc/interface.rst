@@ -134,10 +134,12 @@ core reset alone         the core, the tiles and both FIFOs are cleared; the fab
                          side keeps its packet state
 ingress packet cut by a  after the reset ends, the rest of that packet is accepted
 core reset alone         and dropped through ``tlast``
-egress beat offered      the beat stays offered until taken; if the packet is then
-when a core reset        still open, a trailer with only ``CUT`` set and zero counts
-alone starts             follows with ``tlast``
-after any reset          the configuration must be loaded again; the next beat of a
+egress frame open when   a beat on offer stays offered until taken; then a trailer
+a core reset alone       with only ``CUT`` set and zero counts follows with ``tlast``
+starts
+after any reset          ``s_axis_tready`` rises within 64 ``fabric_clk`` cycles of
+                         the later release, never in the first two; the
+                         configuration must be loaded again; the next beat of a
                          new packet is accepted in the first cycle that
                          ``s_axis_tready`` is high
 =======================  ============================================================

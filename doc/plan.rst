@@ -515,8 +515,13 @@ domain.
   new packet.
 * ``m_axis_tvalid`` is low while either reset is active, with one exception.
   A beat that is already offered when a core reset alone starts stays
-  offered until it is taken, as AXI4-Stream requires. If that left a packet
-  open, the port then ends it with a trailer that carries only ``CUT``.
+  offered until it is taken, as AXI4-Stream requires. If a frame's output
+  was open when the reset started, the port then ends it with a trailer that
+  carries only ``CUT`` (``tdata`` 0x0040_0000_0000_0000), whether or not a
+  beat was on offer.
+* Both ports open only once the core side reports that it is out of reset,
+  through a synchronizer, so ``s_axis_tready`` rises within 64 ``fabric_clk``
+  cycles after the later reset is released and never in the first two.
 * Packets in flight when a reset starts are lost. The configuration must be
   loaded again after any reset.
 
