@@ -1,0 +1,24 @@
+# Top level: floorplan, placement, floorplan check and pictures of sce
+
+TOP_DIR := build/flow/sce
+
+.PHONY: floorplan-top place-top check-floorplan-top images-top
+
+floorplan-top: synth-top floorplan-tile
+	$(STAGE) sce floorplan
+
+place-top: floorplan-top
+	$(STAGE) sce place
+
+check-floorplan-top: place-top
+	FLOW_BLOCK=sce FLOW_CHECK_DB=$(TOP_DIR)/3_place.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# The GUI renders off screen for the pictures
+images-top: place-top
+	for stage in 2_floorplan:sce_floorplan 3_place:sce_place; do \
+	    QT_QPA_PLATFORM=offscreen FLOW_BLOCK=sce FLOW_STAGE=images FLOW_OUT=$(TOP_DIR) \
+	        FLOW_PICTURE_STAGE=$${stage%%:*} FLOW_PICTURE=runs/$${stage##*:}.png \
+	        $(OPENROAD) flow/sce/images.tcl > $(TOP_DIR)/logs/images.log 2>&1 \
+	        || { tail -n 20 $(TOP_DIR)/logs/images.log; exit 1; }; \
+	done
