@@ -4,3 +4,6 @@ synth_tile_n2,sce_tile,synth,,,,,,8401,70135,5fcd1b3
 synth_tile_n3,sce_tile,synth,,,,,,9545,80221,5fcd1b3
 synth_tile_n4,sce_tile,synth,,,,,,10732,90786,5fcd1b3
 synth_top,sce,synth,,,,,,2321,15938,5fcd1b3
+place_top_ring_east,sce,place,-486.7,-86660.3,38.7,,,,17467,46f282c
+place_top_weights,sce,place,-604.1,-106230.8,39.3,,,,17840,46f282c
+place_top_ring_middle,sce,place,-185.7,-13786.5,37.9,0,,2888,17839,46f282c
