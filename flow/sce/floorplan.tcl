@@ -80,4 +80,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 source flow/sce/pdn.tcl
 
+# Every strap, stack and pin of both nets must reach the grid
+set_supply_layer_rc
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "the $net grid has unconnected shapes"
+    }
+}
+
 save_stage 2_floorplan
