@@ -80,12 +80,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 source flow/sce/pdn.tcl
 
-# Every strap, stack and pin of both nets must reach the grid
+# Every strap, stack and pin of both nets must reach the grid. The check
+# stops the stage with PSM-0069 when one does not.
 set_supply_layer_rc
 foreach net {VDD VSS} {
-    if {![check_power_grid -net $net]} {
-        error "the $net grid has unconnected shapes"
-    }
+    check_power_grid -net $net
 }
 
 save_stage 2_floorplan
