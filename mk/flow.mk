@@ -6,7 +6,7 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 TILE_DIR := build/flow/sce_tile
 
-.PHONY: synth-tile floorplan-tile gpl-tile place-tile tile-views synth-top ci-flow check-floorplan-tile
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
 
 synth-tile:
 	$(STAGE) sce_tile synth
@@ -40,3 +40,8 @@ ci-flow: gpl-tile
 check-floorplan-tile:
 	FLOW_BLOCK=sce_tile FLOW_CHECK_DB=$(TILE_DIR)/3_gpl.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# Placed tile for the run records
+image-tile:
+	FLOW_BLOCK=sce_tile FLOW_STAGE=image FLOW_OUT=$(TILE_DIR) FLOW_IMAGE_STAGE=3_place FLOW_IMAGE_PNG=runs/sce_tile_place.png \
+	    xvfb-run -a openroad -gui -no_splash -threads $(FLOW_THREADS) flow/lib/image.tcl

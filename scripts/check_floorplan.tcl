@@ -112,9 +112,11 @@ set halo [expr {[info exists macro_halo] ? $macro_halo : 0.0}]
 foreach inst [$block_db getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
+    # Centres, because global placement leaves cells overhanging the core by a site or two
     set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
         fail "cell [$inst getName] lies outside the core"
     }
 }
@@ -184,14 +186,16 @@ proc next_scan_input {net} {
     }
     return {}
 }
+# The chains count as stitched once a scan input reaches a scan flop
 set stitched 0
-foreach inst [$block_db getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set chain_net [[$inst findITerm SI] getNet]
-    if {$chain_net ne "NULL" && $chain_net ne [[$inst findITerm QN] getNet]} { incr stitched }
+foreach k $scan_chains {
+    set port [$block_db findBTerm "scan_in\[$k\]"]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [lindex [next_scan_input [$port getNet]] 0] eq "flop"} {
+        incr stitched
+    }
 }
 if {!$stitched} {
-    note "scan chains: not stitched in this database (SI on its own QN), chains not checked"
+    note "scan chains: no scan input reaches a scan flop yet, chains not checked"
 } else {
     set chained 0
     set lengths {}

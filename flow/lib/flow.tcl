@@ -1,13 +1,13 @@
 # OpenROAD side of the flow library, shared by sce_tile and sce
 
 set block $::env(FLOW_BLOCK)
-set stage_name $::env(FLOW_STAGE)
+set stage_name [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "session"}]
 source flow/lib/asap7.tcl
 source flow/$block/setup.tcl
 set out_dir $::env(FLOW_OUT)
 set report_dir $out_dir/reports
 file mkdir $report_dir
-set_thread_count $::env(FLOW_THREADS)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Every threshold flavour has its LEF, so a later swap needs no new library
 proc read_physical {} {
@@ -34,17 +34,24 @@ proc set_parasitic_model {} {
     source $rc_script
 }
 
-# Load a saved stage for the slow corner and the main mode
+# Load a saved stage for the slow corner and the main mode. The test controls
+# that the setup lists are left free, so that repair buffers and times the
+# shift paths too; sign-off holds them by case analysis in each mode.
 proc load_stage {stage {corner slow}} {
-    global out_dir
+    global out_dir free_test_ports
     read_timing $corner
     read_db $out_dir/$stage.odb
     read_constraints func
+    if {[info exists free_test_ports]} {
+        foreach port $free_test_ports { unset_case_analysis [get_ports $port] }
+    }
     set_parasitic_model
 }
 
+# Cells added by repair and buffering join the supplies before every save
 proc save_stage {stage} {
     global out_dir
+    global_connect
     write_db $out_dir/$stage.odb
 }
 

@@ -22,7 +22,10 @@ set keep_modules {
 }
 
 # Synthesis
-set synth_period_ps 1000
+# ABC sees neither the wires, the fanout buffering between units, the flops'
+# clock-to-output nor the margins, which together took 350 ps of the first
+# placed run's 1,000. Its target leaves room for them.
+set synth_period_ps 650
 set synth_vts {R L}
 set flow_vts {R L}
 set clock_gate_min_flops 3
@@ -41,9 +44,13 @@ set scan_chains {0 1 2 3}
 # Placement
 set place_density 0.64
 
+# Timing views come from this stage
+set view_stage place
+
 # Modes, the first is the one the flow times
 set sdc(func) constraints/sce_tile.func.sdc
 set sdc(shift) constraints/sce_tile.shift.sdc
+set free_test_ports {scan_en scan_mode}
 
 # Stages
 set stages [dict create \
@@ -60,3 +67,8 @@ set stages [dict create \
     place     [dict create tool openroad script flow/sce_tile/place.tcl after gpl \
                    inputs [list $sdc(func)] outputs 3_place.odb] \
 ]
+foreach corner {slow typical fast} {
+    dict set stages views_$corner [dict create tool openroad script flow/sce_tile/views.tcl \
+        after $view_stage inputs [list $sdc(func)] env [list FLOW_CORNER $corner] \
+        outputs ${design}_$corner.lib]
+}

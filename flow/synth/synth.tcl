@@ -42,6 +42,14 @@ synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Clock gates from flop enables, scan enable of the gate tied low
+# clockgate skips flops whose synchronous reset overrides the enable, which
+# is every configuration register. Such a reset joins the enable first and
+# then moves into D, and opt_merge shares the new enable across the word.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_PP?_} 01 -cell {$_SDFFCE_PP?P_} 01 \
+    -cell {$_DFF_PN?_} 01 -cell {$_DFF_PP?_} 01 -cell {$_DFFE_PN?P_} 01 -cell {$_DFFE_PP?P_} 01
+dffunmap -srst-only
+opt_merge
+opt_clean
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 tee -o $report_dir/synth_clock_gates.txt select -count t:$clock_gate_cell
 
