@@ -76,8 +76,32 @@ height of 0.45 times the width, snapped to rows of 0.27 um and widths of
 186.624 by 85.050 um. The planned tile was about 110 by 50 um, so the top's
 outline grows from about 480 by 195 um to roughly 790 by 270 um.
 
+Tile size on the reworked RTL
+=============================
+
+The tile RTL was reworked while the flow ran (the clipper now keeps each
+neighbour's side and distance from the base pass and reduces over two more
+stages), and synthesis moved to an ABC target of 650 ps (see the record of
+the tile through placement). With the RTL of run 4 there:
+
+=======  ======  =========  ======
+N_EVAL   cells   area um2   flops
+=======  ======  =========  ======
+1        33,173  4,561      5,962
+2        40,890  5,507      6,435
+3        48,901  6,501      6,910
+4        57,659  7,537      7,377
+=======  ======  =========  ======
+
+A lane now costs about 7,900 cells. ``N_EVAL`` = 1 is still nearest to the
+planned 26,000 (1.28 times the plan), and the RTL default of 2 is 1.57 times
+it. Once synthesis also gated the configuration registers (run 5), the tile
+at ``N_EVAL`` = 2 came to 37,081 cells and 5,201 um2, 1.43 times the plan,
+with 6,514 flops of which 99.3% are behind a clock gate. Its outline at 58%
+is 149.904 by 68.580 um.
+
 What was not checked
 ====================
 
-Timing after synthesis was not read here. The sizes rest on the RTL as it
-stood before its first commit.
+Timing after synthesis was not read here. Every tile figure rests on an
+uncommitted working tree of the tile RTL.
