@@ -34,7 +34,6 @@ set clock_gate_min_flops 3
 set utilization 0.58
 set aspect_ratio 0.45
 set core_margin 1.08
-set min_layer M1
 set max_layer M5
 set pin_layer M5
 set supply_pin_layer M5
@@ -47,7 +46,7 @@ set place_density 0.64
 # Timing views come from this stage
 set view_stage place
 
-# Modes, the first is the one the flow times
+# Modes, with the test controls left free in the flow
 set sdc(func) constraints/sce_tile.func.sdc
 set sdc(shift) constraints/sce_tile.shift.sdc
 set free_test_ports {scan_en scan_mode}
