@@ -372,14 +372,29 @@ def case_two_tile(rng):
 
 
 def case_reset_tail(rng):
-    config = standard_config()
+    # Only registers that are not zero are written, so the rest must come from the reset. A tile
+    # that missed the reset keeps the traffic's spacing of 8, and its tuned totals then move.
+    config = tuned_config(edge_profile(4000, 100), 0, (16, 24, 32, 40, 48, 56, 64, 72),
+                          (40, 60, 80, 100, 120, 140, 160, 180))
     stimulus = Stimulus()
-    stimulus.config(config)
+    stimulus.config(config, [address for address, data in config.writes() if data != 0])
+    frames = []
     for k in range(2):
-        frame = Frame(dense_layout(rng, (20000 + 3000 * k, 20000), 40, 60, config.line_width), config)
-        frame.records = field_records(frame, 3, k)
+        frame = Frame(cluster_layout(rng, (20000 + 3000 * k, 20000), 50, config.line_width), config)
+        tune_records(frame, rng, 3000)
         stimulus.frame(frame)
-    return stimulus, None
+        frames.append(frame)
+
+    stale = config.copy()
+    stale.spacing = 8
+    for frame in frames:
+        changed = sum(frame.run(number, config=stale) != frame.run(number) for number in range(len(frame.jobs)))
+        expect(changed >= 0.8 * len(frame.jobs), f"reset_tail: a stale spacing changes only {changed} jobs")
+
+    def verify(engine):
+        check_frames(engine, frames, 0)
+
+    return stimulus, verify
 
 
 def case_small_frames(rng):
@@ -899,6 +914,157 @@ def case_review(rng):
     return stimulus, verify
 
 
+# tuned frames
+
+def cluster_layout(rng, origin, jobs, line_width, size=220, step=300):
+    """Clusters of small shots and short lines, in count order, so that the neighbours of every job have
+    edges at all distances of the profile table, on every side of the point."""
+    shots = []
+    total = 0
+    x, y = origin
+    while True:
+        for _ in range(rng.randint(10, 16)):
+            width = rng.randint(8, 70)
+            height = rng.randint(8, 70)
+            if rng.random() < 0.25:
+                if rng.random() < 0.5:
+                    height = rng.randint(line_width, 220)
+                else:
+                    width = rng.randint(line_width, 220)
+            shot = Shot(x + rng.randint(0, size), y + rng.randint(0, size), width, height, dose(rng))
+            count = len(m.jobs_of(shot, line_width))
+            if total + count > jobs:
+                return shots
+            shots.append(shot)
+            total += count
+        x += step
+
+
+def bar_layout(rng, origin, jobs, line_width, size=400, step=600):
+    """Groups of 24 crossing bars and pads, in count order, so that the whole window of a job lies
+    around its point and any window position can hold the nearest bound of a candidate."""
+    shots = []
+    total = 0
+    x, y = origin
+    while True:
+        for _ in range(24):
+            kind = rng.random()
+            if kind < 0.5:
+                width, height = rng.randint(8, 60), rng.randint(150, size)
+            elif kind < 0.8:
+                width, height = rng.randint(150, size), rng.randint(8, 60)
+            else:
+                width, height = rng.randint(line_width, 160), rng.randint(line_width, 160)
+            shot = Shot(x + rng.randint(0, size - width), y + rng.randint(0, size - height), width, height,
+                        dose(rng))
+            count = len(m.jobs_of(shot, line_width))
+            if total + count > jobs:
+                return shots
+            shots.append(shot)
+            total += count
+        x += step
+
+
+def tune_records(frame, rng, spread):
+    """Random control points, lifted so that every job's first total lies 1 to 64 below thr_low."""
+    thr_low = frame.config.thr_low
+    for number in range(len(frame.jobs)):
+        record = tuple(rng.randint(0, spread) for _ in range(8))
+        level = (thr_low - 1 - frame.total(number, record)) // 64
+        expect(level >= 0, "tuned job starts below thr_low")
+        frame.records[number] = lift(record, level)
+        expect(thr_low - 64 <= frame.total(number) < thr_low, "tuned total within 64 of thr_low")
+
+
+def tuned_config(profile, spacing, sizes, doses):
+    config = standard_config()
+    config.profile = profile
+    config.spacing = spacing
+    config.step_shift = 3
+    config.thr_low = 2000000
+    config.thr_high = config.thr_low + 40
+    config.serif = [(size, size, level) for size, level in zip(sizes, doses)]
+    config.assist = [(size + 20, size, level) for size, level in zip(sizes, doses)]
+    return config
+
+
+def shifted(config, delta):
+    """Thresholds moved down by delta, which judges every total as if it were delta higher."""
+    moved = config.copy()
+    moved.thr_low -= delta
+    moved.thr_high -= delta
+    return moved
+
+
+def changed_jobs(frame, config, results):
+    return sum(frame.run(number, config=config) != result for number, result in enumerate(results))
+
+
+def check_tuned(frame, name):
+    jobs = len(frame.jobs)
+    results = [frame.run(number) for number in range(jobs)]
+    for delta, share in ((1, 0.05), (-1, 0.05), (8, 0.6), (-8, 0.6)):
+        changed = changed_jobs(frame, shifted(frame.config, delta), results)
+        expect(changed >= share * jobs, f"{name}: a total moved by {delta} changes {changed} of {jobs} jobs")
+    for segment in range(16):
+        base, slope = frame.config.profile[segment]
+        for entry in ((base ^ 8, slope), (base, slope ^ 16)):
+            flipped = frame.config.copy()
+            flipped.profile[segment] = entry
+            changed = changed_jobs(frame, flipped, results)
+            expect(changed >= 8, f"{name}: one bit of segment {segment} changes only {changed} jobs")
+
+
+def case_tuned(rng):
+    groups = [
+        (tuned_config(edge_profile(4000, 100), 8, (16, 24, 32, 40, 48, 56, 64, 72),
+                      (40, 60, 80, 100, 120, 140, 160, 180)), (20000, 20000)),
+        (tuned_config(ringing_profile(), 3, (20, 28, 36, 44, 52, 60, 68, 76),
+                      (60, 75, 90, 105, 120, 135, 150, 165)), (40000, 9000)),
+        (tuned_config(edge_profile(4095, 70), 13, (12, 22, 32, 42, 52, 62, 72, 82),
+                      (30, 55, 80, 105, 130, 155, 180, 205)), (9000, 52000)),
+    ]
+    stimulus = Stimulus()
+    frames = []
+    negative = 0
+
+    # crossing bars on one spot, frames back to back
+    bars = tuned_config(edge_profile(4000, 100), 5, (24, 36, 48, 60, 72, 84, 96, 108),
+                        (40, 60, 80, 100, 120, 140, 160, 180))
+    stimulus.config(bars)
+    for _ in range(2):
+        frame = Frame(bar_layout(rng, (30000, 30000), 256, bars.line_width, step=0), bars)
+        tune_records(frame, rng, 3000)
+        stimulus.frame(frame)
+        frames.append(frame)
+
+    for number, (config, origin) in enumerate(groups):
+        stimulus.config(config)
+
+        # The second frame starts on the cluster where the first one ends and runs back, so that
+        # the jobs at the end of one frame find the other frame's shots in their window slots.
+        turn = None
+        for step in (300, -300):
+            start = origin if turn is None else turn
+            frame = Frame(cluster_layout(rng, start, 256, config.line_width, step=step), config)
+            last = frame.shots[-1]
+            turn = (origin[0] + (last.x - origin[0]) // 300 * 300, origin[1])
+            tune_records(frame, rng, 3000)
+            stimulus.frame(frame)
+            frames.append(frame)
+            for job in range(len(frame.jobs)):
+                trace = []
+                frame.run(job, trace=trace)
+                negative += trace[0]["B"] < 0
+        check_tuned(frames[-1], f"tuned group {number}")
+    expect(negative >= 150, f"only {negative} tuned jobs have a negative base total")
+
+    def verify(engine):
+        check_frames(engine, frames, 0)
+
+    return stimulus, verify
+
+
 CASES = [
     ("workload", case_workload, 11),
     ("idle", case_idle, 12),
@@ -910,6 +1076,7 @@ CASES = [
     ("stall", case_stall, 18),
     ("review", case_review, 19),
     ("reset_tail", case_reset_tail, 20),
+    ("tuned", case_tuned, 21),
 ]
 
 

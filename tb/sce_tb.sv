@@ -241,6 +241,8 @@ module sce_tb;
     run_case("small_frames", READY_HIGH, 100, 0, 0);
     measure_window(cycles, start_ns, end_ns);
     $display("FIGURE small_frames_cycles_per_job %0.3f", cycles);
+    restart();
+    run_case("tuned", READY_HIGH, 100, 0, 0);
   endtask
 
   // One frame under two more tready patterns must still give the model's words
