@@ -36,3 +36,34 @@ reason = "the top's own chains 4 to 7 are stitched by the flow after placement; 
 
 [power]
 workload = "test=workload"
+
+# Ports that the locked budgets leave out in a mode. The drivers and loads
+# repeat the locked ones, so that every port is driven and loaded as the
+# SDC gives it.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
