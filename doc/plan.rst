@@ -567,3 +567,126 @@ transparent. No chain ends on a synchronizer's first stage.
 In the RTL the scan ports are declared and the outputs driven by the vote
 from the tiles' ``scan_out``, which the tile drives low until its chains are
 stitched.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The tile is sized from its synthesized cell area with every flop already
+swapped for its scan twin, at 58% utilization and a height of 0.45 times the
+width. Heights snap to the 0.27 um row and widths to 0.432 um, a multiple of
+both the site (0.054 um) and the M5 pitch (0.048 um), so the pins stay on
+the top's tracks in every copy. A margin of four rows (1.08 um) surrounds
+the core. In placement run 5 of the tile (runs/tile_place.rst) 5,675 um2 of
+cells gave a core of 147.744 by 66.420 um and a die of 149.904 by 68.580 um.
+
+The planned tile was about 110 by 50 um for 26,000 cells. The tile came out
+at 37,081 cells at ``N_EVAL`` = 2 (33,200 at 1), mainly because the clipper
+compares all 32 slots in parallel. The die grows with it, and the plan is
+kept in every other respect.
+
+The top's die follows from the tile. Its width is four tiles, three channels
+of about 10 um and 5 um at each end, and its height is two tile rows and a
+spine of 95.04 um, which is the 84 um background SRAM with 5.5 um on each
+side, rounded up to whole rows. With the 153.792 by 70.200 um abstract of
+the first top run this gave 655.992 by 236.520 um, with channels of
+9.936 um against the limit of 12 um.
+
+Top placement
+-------------
+
+======================  ===============  ======  ==========================================
+instance                master           orient  place
+======================  ===============  ======  ==========================================
+tiles 0 to 3            sce_tile         R0      north row, pins facing the spine
+tiles 4 to 7            sce_tile         MX      south row, pins facing the spine
+shot banks 0 and 1      fakeram_256x64   MY      stacked at the west end, pins east
+background bank A       fakeram_256x128  MY      east of the shot stack's pin channel
+background bank B       fakeram_256x128  R0      east of a 20 um channel for the read mux
+output ring 0 and 1     fakeram_256x64   R0      stacked just east of the spine's middle
+======================  ===============  ======  ==========================================
+
+The output ring was first placed at the east end. The collector then settled
+in the middle of the spine, pulled by the eight result buses and the shot
+banks, and its ring-full path crossed the spine twice (-487 ps at
+placement). The ring now stands just east of the middle beside the
+collector, and only the egress FIFO's fabric side runs out to the east edge
+on its 2 ns clock. The pins of every SRAM still face a channel and never the
+back of another macro, as design-review finding R8 requires.
+
+``s_axis_*``, ``fabric_clk``, the resets and the scan ports are on the west
+edge on M4, ``m_axis_*`` on the east edge on M4, and ``core_clk`` is on M7 at
+the middle of the north edge, in the channel between tiles 1 and 2.
+
+Tile pins
+---------
+
+All tile signal pins are on M5 on the south edge, on every eighth M5 track
+(0.384 um) and never under a supply strap. From west to east they are the
+scan inputs, the dispatch bus with ``core_rst_n``, the broadcast bus with
+``core_clk`` at its centre, ``tile_free`` and the result bus, and the scan
+outputs. Every bus then meets its unit in the spine.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails and M5 straps in VDD and VSS pairs every
+5.4 um, which are also its supply pins. The top adds M5 straps every 5.4 um
+in the spine and the channels, M5 straps every 2.16 um over each SRAM's M4
+rails, and M8 and M9 straps of 1.6 um every 12 um over the whole die, with
+M9 as the supply pins. Stacked vias drop from M8 onto the tiles' and SRAMs'
+M5 straps. The static IR budget of 3% is shared as 1% in the tile and 2% at
+the top, because the drops add.
+
+Timing budgets
+==============
+
+Port budgets of the tile
+------------------------
+
+Every tile port is registered on both sides, so a budget is the share of the
+1,000 ps period that the top's register, wire and clock skew take outside
+the tile. The farthest broadcast pin lies about 290 um from the spine's
+centre, and the bus reaches eight tiles through about three buffer levels:
+
+==================================  ========
+feeder clock to QN                   85 ps
+three buffer levels                 105 ps
+buffered wire                        50 ps
+skew between tile pins               40 ps
+total                               280 ps
+==================================  ========
+
+The dispatch and result buses run point to point over about 330 um and come
+to 275 to 300 ps. The tile's SDC therefore gives 300 ps outside the tile for
+``bcast_*``, ``disp_*``, ``res_*`` and ``tile_free``. ``core_rst_n`` comes
+from a register beside each tile and gets 150 ps. In shift mode the scan
+ports get 5,500 ps, the top's 5,000 ps plus 500 ps for its route and vote.
+Hold is checked with 0 ps outside the tile.
+
+Clock insertion and skew
+------------------------
+
+The insertion cap of 595 ps to any tile flop, at the slow corner with the 5%
+late derate, is shared as 270 ps at the top (port to tile pin) and 260 ps
+inside the tile, which is 557 ps with the derate. The skew limit of 100 ps is
+shared as 40 ps between tile pins and 60 ps inside a tile.
+
+Synthesis margin
+----------------
+
+ABC maps for 650 ps, not 1,000 ps. Within one module and without wires, a
+16-stage ripple adder fitted 1,000 ps and then missed by 180 ps in place. The
+650 ps leave room for the flop's clock to output (about 85 ps with the
+derate), setup (40 ps), uncertainty (30 ps), the derate and about 150 ps of
+fanout buffering and wire between units.
+
+SRAM paths
+----------
+
+ASAP7's SRAM views are typical only, and its cells are about 1.45 times
+slower at SS, so SRAM paths are designed for a 330 ps read instead of the
+view's 218 ps. Read data is registered beside each macro, and SRAM timing
+figures are estimates.

@@ -91,4 +91,8 @@ set stat_args {}
 foreach file $liberty { lappend stat_args -liberty $file }
 foreach macro $macros { lappend stat_args -liberty [macro_liberty $macro] }
 tee -o $report_dir/synth_stat.txt stat -top $design {*}$stat_args
+# OpenROAD's reader rejects parameters on a black-boxed hard block
+if {"sce_tile" in $black_boxes} {
+    setparam -unset N_EVAL -unset lane t:sce_tile
+}
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
