@@ -228,6 +228,7 @@ module sce (
 
   sce_out_buf u_out_buf (
     .clk           (core_clk),
+    .rst_n         (core_reset_n),
     .scan_mode     (scan_mode),
     .write         (ring_write),
     .write_address (ring_address),

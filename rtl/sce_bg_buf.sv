@@ -20,12 +20,31 @@ module sce_bg_buf (
   logic [1:0]      chip_enable;
   logic [1:0]      write_enable;
   logic [1:0][7:0] address;
+  logic [127:0]    bank_write_data;
 
-  always_comb begin
+  // bank port registers, beside the banks
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      write_enable[b] = write && (write_bank == 1'(b));
-      chip_enable[b] = write_enable[b] || (read && read_bank == 1'(b));
-      address[b] = write_enable[b] ? write_address : read_address;
+      if (!rst_n) begin
+        chip_enable[b] <= 1'b0;
+        write_enable[b] <= 1'b0;
+      end else begin
+        write_enable[b] <= write && (write_bank == 1'(b));
+        chip_enable[b] <= (write && write_bank == 1'(b)) || (read && read_bank == 1'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (write && write_bank == 1'(b)) begin
+        address[b] <= write_address;
+      end else if (read && read_bank == 1'(b)) begin
+        address[b] <= read_address;
+      end
+    end
+    if (write) begin
+      bank_write_data <= write_data;
     end
   end
 
@@ -35,7 +54,7 @@ module sce_bg_buf (
     .chip_enable  (chip_enable[0]),
     .write_enable (write_enable[0]),
     .address      (address[0]),
-    .write_data   (write_data),
+    .write_data   (bank_write_data),
     .read_data    (read_data[0])
   );
 
@@ -45,7 +64,7 @@ module sce_bg_buf (
     .chip_enable  (chip_enable[1]),
     .write_enable (write_enable[1]),
     .address      (address[1]),
-    .write_data   (write_data),
+    .write_data   (bank_write_data),
     .read_data    (read_data[1])
   );
 

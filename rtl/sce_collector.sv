@@ -48,7 +48,8 @@ module sce_collector (
   typedef enum logic [2:0] {
     IDLE,
     READ,
-    WAIT,
+    WAIT_PORT,
+    WAIT_DATA,
     DATA,
     JOBS,
     TRAILER
@@ -81,7 +82,12 @@ module sce_collector (
   logic [7:0]        shot_index;
   logic [8:0]        added_count;
   logic [9:0]        ring_pointer;
+  logic [9:0]        read_pointer_q;
+  logic [9:0]        ring_used;
   logic              ring_space;
+  logic [1:0]        shots_ready_q;
+  logic              trailer_space_q;
+  logic              advance;
   logic              retire;
   logic              write_shot;
   logic              write_added;
@@ -187,11 +193,30 @@ module sce_collector (
     end
   end
 
-  // output sequence
+  // ring space
   // ring_pointer counts the words already decided, including one in the write
   // register, so a read of the shot word is issued only with its slot free.
-  assign ring_space = (ring_pointer - ring_read_pointer) != 10'd512;
+  // The space flag is registered from the previous cycle's pointers, with the
+  // egress read pointer registered once more on arrival. A stale read pointer
+  // only makes the ring look fuller, so the flag is never late to fall.
+  assign ring_used = ring_pointer - read_pointer_q;
+  assign advance = write_shot || write_added || write_trailer;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer_q <= '0;
+      ring_space <= 1'b1;
+      shots_ready_q <= '0;
+      trailer_space_q <= 1'b0;
+    end else begin
+      read_pointer_q <= ring_read_pointer;
+      ring_space <= advance ? (ring_used < 10'd511) : (ring_used != 10'd512);
+      shots_ready_q <= bank_shots_ready;
+      trailer_space_q <= trailer_space;
+    end
+  end
+
+  // output sequence
   always_comb begin
     read_request = 1'b0;
     retire = 1'b0;
@@ -217,7 +242,7 @@ module sce_collector (
         end
       end
       TRAILER: begin
-        write_trailer = ring_space && trailer_space && !(ring_write && ring_trailer);
+        write_trailer = ring_space && trailer_space_q && !(ring_write && ring_trailer);
       end
       default: begin
       end
@@ -226,8 +251,21 @@ module sce_collector (
 
   assign read_bank = out_bank;
   assign read_address = shot_index;
-  assign release_valid = write_trailer;
-  assign release_bank = out_bank;
+
+  // The release crosses the spine to the parser, so it leaves from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= write_trailer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_trailer) begin
+      release_bank <= out_bank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,16 +278,19 @@ module sce_collector (
     end else begin
       case (state)
         IDLE: begin
-          if (bank_shots_ready[out_bank]) begin
+          if (shots_ready_q[out_bank]) begin
             state <= READ;
           end
         end
         READ: begin
           if (read_request) begin
-            state <= WAIT;
+            state <= WAIT_PORT;
           end
         end
-        WAIT: begin
+        WAIT_PORT: begin
+          state <= WAIT_DATA;
+        end
+        WAIT_DATA: begin
           state <= DATA;
         end
         DATA: begin
@@ -283,7 +324,7 @@ module sce_collector (
         added_count <= added_count + 9'd1;
       end
 
-      if (write_shot || write_added || write_trailer) begin
+      if (advance) begin
         ring_pointer <= ring_pointer + 10'd1;
       end
     end
@@ -296,7 +337,7 @@ module sce_collector (
       ring_trailer <= 1'b0;
       ring_written <= '0;
     end else begin
-      ring_write <= write_shot || write_added || write_trailer;
+      ring_write <= advance;
       ring_trailer <= write_trailer;
       if (ring_write) begin
         ring_written <= ring_written + 10'd1;
@@ -305,7 +346,7 @@ module sce_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (write_shot || write_added || write_trailer) begin
+    if (advance) begin
       ring_address <= ring_pointer[8:0];
     end
     if (write_shot) begin

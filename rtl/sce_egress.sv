@@ -45,11 +45,14 @@ module sce_egress (
   logic        is_trailer;
 
   // ring reads
+  logic [9:0]  written_q;
   logic        issue;
   logic        stage1_valid;
   logic        stage1_trailer;
   logic        stage2_valid;
   logic        stage2_trailer;
+  logic        stage3_valid;
+  logic        stage3_trailer;
   logic [3:0]  fifo_used;
   logic        fifo_full;
 
@@ -94,8 +97,19 @@ module sce_egress (
   end
 
   // ring reads, at most eight words between here and the fabric side
-  assign read_request = (ring_written != ring_read_pointer)
-                     && ({1'b0, fifo_used} + {4'd0, stage1_valid} + {4'd0, stage2_valid} < 5'd8);
+  // The collector's write count is registered on arrival. A late count only
+  // holds a read back.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      written_q <= '0;
+    end else begin
+      written_q <= ring_written;
+    end
+  end
+
+  assign read_request = (written_q != ring_read_pointer)
+                     && ({1'b0, fifo_used} + {4'd0, stage1_valid} + {4'd0, stage2_valid}
+                         + {4'd0, stage3_valid} < 5'd8);
   assign read_address = ring_read_pointer[8:0];
   assign issue = read_request && read_grant;
 
@@ -104,12 +118,14 @@ module sce_egress (
       ring_read_pointer <= '0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
       if (issue) begin
         ring_read_pointer <= ring_read_pointer + 10'd1;
       end
       stage1_valid <= issue;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
@@ -120,13 +136,16 @@ module sce_egress (
     if (stage1_valid) begin
       stage2_trailer <= stage1_trailer;
     end
+    if (stage2_valid) begin
+      stage3_trailer <= stage2_trailer;
+    end
   end
 
   sce_async_fifo #(.WIDTH(65)) u_fifo (
     .write_clk   (core_clk),
     .write_rst_n (core_rst_n),
-    .push        (stage2_valid),
-    .push_data   ({stage2_trailer, read_data}),
+    .push        (stage3_valid),
+    .push_data   ({stage3_trailer, read_data}),
     .full        (fifo_full),
     .write_used  (fifo_used),
     .read_clk    (fabric_clk),
@@ -191,7 +210,7 @@ module sce_egress (
 
   // checks
   always @(posedge core_clk) begin
-    if (core_rst_n && stage2_valid) begin
+    if (core_rst_n && stage3_valid) begin
       assert (!fifo_full) else $error("egress FIFO overrun");
     end
   end

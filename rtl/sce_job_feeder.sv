@@ -4,7 +4,7 @@
 // jobs or four corner jobs a shot, and sends each job as five beats to the
 // lowest-numbered free tile with its control points read from the background
 // bank. A job goes out only when its frame is closed, the shots it may need have
-// been broadcast and a reorder entry is free. Each job is decided two cycles
+// been broadcast and a reorder entry is free. Each job is decided three cycles
 // before its first beat, and one job leaves every five cycles at most.
 
 module sce_job_feeder (
@@ -41,10 +41,16 @@ module sce_job_feeder (
 
   localparam logic signed [7:0] WINDOW_AHEAD = 8'sd11;
 
-  // Decisions on one tile are kept ten cycles apart. tile_free may take six
-  // cycles to fall after the first beat, and the registers on both sides of the
-  // tile edge add two more.
-  localparam logic [3:0] TILE_HOLDOFF = 4'd9;
+  // Decisions on one tile are kept eleven cycles apart. The first beat leaves
+  // three cycles after the decision, tile_free may take six cycles to fall
+  // after it, and the registers on both sides of the tile edge add two more.
+  localparam logic [3:0] TILE_HOLDOFF = 4'd10;
+
+  logic [1:0]       bank_free_q;
+  logic [1:0]       bank_closed_q;
+  logic [1:0][7:0]  frame_first_q;
+  logic [1:0][7:0]  frame_last_q;
+  logic [1:0][8:0]  frame_records_q;
 
   logic [7:0]       tile_free_q;
   logic [7:0][3:0]  holdoff;
@@ -75,8 +81,37 @@ module sce_job_feeder (
   logic [31:0]      sequence_head;
   logic             sequence_bank;
   logic             sequence_background;
+  logic [2:0]       beat_step;
+  logic [2:0]       beat_tile;
+  logic             beat_bank;
+  logic             beat_background;
   logic [31:0]      word;
   logic [127:0]     record;
+
+  // frame state from the parser
+  // The parser sits at the far end of the spine, so its state is registered
+  // on arrival. Every field that the feeder reads is final once bank_closed
+  // rises, so the copies load only then and are read only while the bank is
+  // closed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_free_q <= '0;
+      bank_closed_q <= '0;
+    end else begin
+      bank_free_q <= bank_free;
+      bank_closed_q <= bank_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (bank_closed[b] && !bank_closed_q[b]) begin
+        frame_first_q[b] <= frame_first[b];
+        frame_last_q[b] <= frame_last[b];
+        frame_records_q[b] <= frame_records[b];
+      end
+    end
+  end
 
   // tile state
   always_ff @(posedge clk) begin
@@ -120,13 +155,13 @@ module sce_job_feeder (
   assign kind = shot_kind[job_count[4:0]];
   assign code = kind[1] ? {1'b1, kind[0], job_step[0]} : {1'b0, job_step};
   assign shot_last = kind[1] ? (job_step == 2'd1) : (job_step == 2'd3);
-  assign frame_last_job = shot_last && (job_count == frame_last[job_bank]);
-  assign background_present = ({1'b0, job_index} < frame_records[job_bank]);
+  assign frame_last_job = shot_last && (job_count == frame_last_q[job_bank]);
+  assign background_present = ({1'b0, job_index} < frame_records_q[job_bank]);
 
   // Shot min(i + 11, last) must have been broadcast.
-  assign needed = ($signed(frame_last[job_bank] - job_count) < WINDOW_AHEAD)
-                ? frame_last[job_bank] : job_count + 8'd11;
-  assign ready = bank_closed[job_bank]
+  assign needed = ($signed(frame_last_q[job_bank] - job_count) < WINDOW_AHEAD)
+                ? frame_last_q[job_bank] : job_count + 8'd11;
+  assign ready = bank_closed_q[job_bank]
               && !bank_done[job_bank]
               && ($signed(broadcast_next - needed) > 8'sd0)
               && !reorder_full;
@@ -166,7 +201,7 @@ module sce_job_feeder (
       end
 
       for (int b = 0; b < 2; b++) begin
-        if (bank_free[b]) begin
+        if (bank_free_q[b]) begin
           bank_done[b] <= 1'b0;
         end else if (decide && frame_last_job && job_bank == 1'(b)) begin
           bank_done[b] <= 1'b1;
@@ -187,9 +222,15 @@ module sce_job_feeder (
     end
   end
 
-  always_comb begin
+  // The tile gates stand along the whole spine, so job_start leaves from a
+  // register. The first beat follows two cycles later.
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      job_start[k] = decide && (pick == 3'(k));
+      if (!rst_n) begin
+        job_start[k] <= 1'b0;
+      end else begin
+        job_start[k] <= decide && (pick == 3'(k));
+      end
     end
   end
 
@@ -217,16 +258,35 @@ module sce_job_feeder (
   always_ff @(posedge clk) begin
     if (decide) begin
       sequence_tile <= pick;
-      sequence_head <= {reorder_tag, job_count, frame_first[job_bank], frame_last[job_bank], code, 1'b0};
+      sequence_head <= {reorder_tag, job_count, frame_first_q[job_bank], frame_last_q[job_bank], code, 1'b0};
       sequence_bank <= job_bank;
       sequence_background <= background_present;
     end
   end
 
-  assign record = sequence_background ? read_data[sequence_bank] : '0;
+  // The beats run one cycle behind the sequence, because the background
+  // bank's port is registered and its record arrives three cycles after the
+  // decision. The head is read at beat 1, before the next decision can load it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_step <= '0;
+    end else begin
+      beat_step <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step != '0) begin
+      beat_tile <= sequence_tile;
+      beat_bank <= sequence_bank;
+      beat_background <= sequence_background;
+    end
+  end
+
+  assign record = beat_background ? read_data[beat_bank] : '0;
 
   always_comb begin
-    case (step)
+    case (beat_step)
       3'd1: word = sequence_head;
       3'd2: word = record[31:0];
       3'd3: word = record[63:32];
@@ -241,14 +301,14 @@ module sce_job_feeder (
       if (!rst_n) begin
         dispatch_valid[k] <= 1'b0;
       end else begin
-        dispatch_valid[k] <= (step != '0) && (sequence_tile == 3'(k));
+        dispatch_valid[k] <= (beat_step != '0) && (beat_tile == 3'(k));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (step != '0 && sequence_tile == 3'(k)) begin
+      if (beat_step != '0 && beat_tile == 3'(k)) begin
         dispatch_data[k] <= word;
       end
     end
@@ -257,7 +317,7 @@ module sce_job_feeder (
   // checks
   always @(posedge clk) begin
     if (rst_n && decide && job_step == '0 && job_index == '0) begin
-      assert (job_count == frame_first[job_bank]) else $error("job count out of step with the frame");
+      assert (job_count == frame_first_q[job_bank]) else $error("job count out of step with the frame");
     end
   end
 

@@ -101,10 +101,11 @@ module sce_parser (
   logic        set_stray;
   logic        set_unknown;
 
-  logic        narrow_x;
-  logic        narrow_y;
+  logic [1:0]  beat_narrow;
+  logic        two_jobs;
+  logic        room;
   logic [8:0]  fill_records;
-  logic [9:0]  jobs_after;
+  logic [8:0]  jobs_after;
   logic        shot_accept;
   logic        shot_drop;
   logic        record_complete;
@@ -130,14 +131,29 @@ module sce_parser (
     end
   end
 
+  // Width and height against line_width are compared as a beat loads, to keep
+  // the compare off the shot-accept path. A beat that waits in the register is
+  // compared again every cycle, because a configuration beat ahead of it may
+  // have just written line_width. The first shot of a packet always waits a
+  // cycle in HEAD.
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      beat_narrow <= {beat_in[31:20] < line_width, beat_in[19:8] < line_width};
+    end else begin
+      beat_narrow <= {beat[31:20] < line_width, beat[19:8] < line_width};
+    end
+  end
+
   assign kind = beat[66:65];
   assign last = beat[64];
   assign data = beat[63:0];
 
   // jobs of a shot
-  assign narrow_x = data[31:20] < line_width;
-  assign narrow_y = data[19:8] < line_width;
-  assign jobs_after = {1'b0, frame_jobs[fill_bank]} + ((narrow_x ^ narrow_y) ? 10'd2 : 10'd4);
+  // A frame never holds more than 256 jobs, so the room test compares the
+  // count alone with a constant.
+  assign two_jobs = beat_narrow[1] ^ beat_narrow[0];
+  assign jobs_after = frame_jobs[fill_bank] + (two_jobs ? 9'd2 : 9'd4);
+  assign room = two_jobs ? (frame_jobs[fill_bank] <= 9'd254) : (frame_jobs[fill_bank] <= 9'd252);
 
   assign waiting = (bank_state[fill_bank] == BANK_WAIT_BG);
 
@@ -198,7 +214,7 @@ module sce_parser (
       SHOTS: begin
         if (beat_valid) begin
           take = 1'b1;
-          shot_accept = !dropping_shots && (jobs_after <= 10'd256);
+          shot_accept = !dropping_shots && room;
           shot_drop = !shot_accept;
           if (last) begin
             shots_done = 1'b1;
@@ -327,7 +343,7 @@ module sce_parser (
           if (shot_accept) begin
             frame_last[b] <= count;
             frame_shots[b] <= frame_shots[b] + 8'd1;
-            frame_jobs[b] <= jobs_after[8:0];
+            frame_jobs[b] <= jobs_after;
           end
           if (shot_drop) begin
             frame_flags[b] <= frame_flags[b] | OVERSIZE_FLAG;

@@ -4,8 +4,9 @@
 // once the frame's shot packet is complete, and the configuration beats that
 // the parser passes on. Shot j is read from its bank only while it is at most
 // 19 counts ahead of the oldest job that the collector has not written out. A
-// beat is decided three cycles (a configuration beat two) before it is driven,
-// and wake stays high in between so that the tiles' clocks are running.
+// shot beat is decided four cycles before it is driven and a configuration beat
+// two, and the registered wake runs ahead of both so that the tiles' clocks are
+// running.
 
 module sce_shot_feeder (
   input  logic             clk,
@@ -37,11 +38,17 @@ module sce_shot_feeder (
 
   localparam logic signed [7:0] WINDOW_LEAD = 8'sd19;
 
+  logic [1:0]       bank_free_q;
+  logic [1:0]       shots_ready_q;
+  logic [1:0][7:0]  frame_last_q;
+  logic [7:0]       oldest_q;
+
   logic       feed_bank;
   logic [7:0] feed_index;
   logic [7:0] next_count;
   logic [1:0] bank_done;
 
+  logic       lead_ok;
   logic       issue;
   logic       config_accept;
   logic       frame_end;
@@ -56,18 +63,57 @@ module sce_shot_feeder (
   logic       stage2_bank;
   logic [7:0] stage2_count;
 
+  logic       stage3_shot;
+  logic       stage3_bank;
+  logic [7:0] stage3_count;
+
   logic [63:0] shot;
   logic        narrow_x;
   logic        narrow_y;
 
+  // frame state from the parser and the collector
+  // Both sit far along the spine, so their state is registered on arrival. The
+  // copies are a cycle late, which only delays a read. A frame's last count is
+  // final once its shots are ready, so its copy loads only then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_free_q <= '0;
+      shots_ready_q <= '0;
+      oldest_q <= '0;
+    end else begin
+      bank_free_q <= bank_free;
+      shots_ready_q <= bank_shots_ready;
+      oldest_q <= oldest_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (bank_shots_ready[b] && !shots_ready_q[b]) begin
+        frame_last_q[b] <= frame_last[b];
+      end
+    end
+  end
+
   // shot read
-  assign read_request = bank_shots_ready[feed_bank]
-                     && !bank_done[feed_bank]
-                     && ($signed(next_count - oldest_count) <= WINDOW_LEAD);
+  // The window test is registered so that the request to the far banks is a
+  // few gates from registers. An issue this cycle moves next_count up by one,
+  // so the test is taken one count tighter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_ok <= 1'b0;
+    end else if (issue) begin
+      lead_ok <= $signed(next_count - oldest_q) < WINDOW_LEAD;
+    end else begin
+      lead_ok <= $signed(next_count - oldest_q) <= WINDOW_LEAD;
+    end
+  end
+
+  assign read_request = shots_ready_q[feed_bank] && !bank_done[feed_bank] && lead_ok;
   assign read_bank = feed_bank;
   assign read_address = feed_index;
   assign issue = read_request && read_grant;
-  assign frame_end = (next_count == frame_last[feed_bank]);
+  assign frame_end = (next_count == frame_last_q[feed_bank]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,7 +133,7 @@ module sce_shot_feeder (
       end
 
       for (int b = 0; b < 2; b++) begin
-        if (bank_free[b]) begin
+        if (bank_free_q[b]) begin
           bank_done[b] <= 1'b0;
         end else if (issue && frame_end && feed_bank == 1'(b)) begin
           bank_done[b] <= 1'b1;
@@ -98,8 +144,18 @@ module sce_shot_feeder (
 
   // configuration beats
   // They arrive only while both banks are free, so they never meet a shot in
-  // the pipeline. The test below keeps that true.
-  assign config_ready = !stage1_shot && !stage2_shot && !read_request;
+  // the pipeline. The test below keeps that true. config_ready is a register,
+  // because it runs back along the spine to the parser, and it rises only a
+  // cycle after config_valid so that the registered wake reaches the tile
+  // gates first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_ready <= 1'b0;
+    end else begin
+      config_ready <= config_valid && !issue && !stage1_shot && !stage2_shot && (bank_shots_ready == '0);
+    end
+  end
+
   assign config_accept = config_valid && config_ready;
 
   // pipeline
@@ -108,10 +164,12 @@ module sce_shot_feeder (
       stage1_shot <= 1'b0;
       stage1_config <= 1'b0;
       stage2_shot <= 1'b0;
+      stage3_shot <= 1'b0;
     end else begin
       stage1_shot <= issue;
       stage1_config <= config_accept;
       stage2_shot <= stage1_shot;
+      stage3_shot <= stage2_shot;
     end
   end
 
@@ -127,10 +185,14 @@ module sce_shot_feeder (
       stage2_bank <= stage1_bank;
       stage2_count <= stage1_count;
     end
+    if (stage2_shot) begin
+      stage3_bank <= stage2_bank;
+      stage3_count <= stage2_count;
+    end
   end
 
   // kind of the shot, from the top's copy of line_width
-  assign shot = read_data[stage2_bank];
+  assign shot = read_data[stage3_bank];
   assign narrow_x = shot[31:20] < line_width;
   assign narrow_y = shot[19:8] < line_width;
 
@@ -139,14 +201,14 @@ module sce_shot_feeder (
     if (!rst_n) begin
       broadcast_valid <= 1'b0;
     end else begin
-      broadcast_valid <= stage2_shot || stage1_config;
+      broadcast_valid <= stage3_shot || stage1_config;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_shot) begin
+    if (stage3_shot) begin
       broadcast_config <= 1'b0;
-      broadcast_count <= stage2_count;
+      broadcast_count <= stage3_count;
       broadcast_data <= shot;
       broadcast_kind <= {narrow_x ^ narrow_y, narrow_y};
     end else if (stage1_config) begin
@@ -157,12 +219,22 @@ module sce_shot_feeder (
     end
   end
 
-  assign wake = issue || config_accept || stage1_shot || stage1_config || stage2_shot;
+  // wake register
+  // It fans out to all eight tile gates, so it is registered here. A shot is
+  // decided four cycles ahead of its beat and a configuration beat waits for
+  // config_seen, which keeps the gates' two-cycle lead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake <= 1'b0;
+    end else begin
+      wake <= issue || config_valid || stage1_shot || stage2_shot || stage3_shot || stage1_config;
+    end
+  end
 
   // checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(stage2_shot && stage1_config)) else $error("configuration beat meets a shot on the broadcast");
+      assert (!(stage3_shot && stage1_config)) else $error("configuration beat meets a shot on the broadcast");
     end
   end
 
