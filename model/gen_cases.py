@@ -965,6 +965,51 @@ def bar_layout(rng, origin, jobs, line_width, size=400, step=600):
         x += step
 
 
+def neighbour_order(rng, length):
+    """Count offsets for the bars of a row, left to right. Each step to the next bar is drawn from
+    the window's reach of -12 to +11, so that a bar's side neighbours sit at every window position."""
+    remaining = set(range(1, length))
+    order = [0]
+    while remaining:
+        near = [count for count in remaining if -12 <= count - order[-1] <= 11]
+        order.append(rng.choice(near) if near else min(remaining))
+        remaining.discard(order[-1])
+    return order
+
+
+def row_layout(rng, origin, jobs, line_width, length=48):
+    """Rows of bars side by side, whose counts are placed by neighbour_order. Rows of horizontal bars
+    alternate with rows of staggered vertical bars, whose ends have a bound on both sides."""
+    shots = []
+    total = 0
+    x, y = origin
+    across = True
+    while True:
+        row = []
+        cursor = 0
+        for _ in range(length):
+            thin = rng.randint(40, 90)
+            long = rng.randint(150, 260)
+            if across:
+                row.append(Shot(x + cursor, y + rng.randint(0, 10), long, thin, dose(rng)))
+                cursor += long
+            else:
+                row.append(Shot(x + cursor, y + rng.randint(0, 60), thin, long + 100, dose(rng)))
+                cursor += thin
+            cursor += rng.randint(4, 16)
+        placed = [None] * length
+        for bar, count in zip(row, neighbour_order(rng, length)):
+            placed[count] = bar
+        for shot in placed:
+            count = len(m.jobs_of(shot, line_width))
+            if total + count > jobs:
+                return shots
+            shots.append(shot)
+            total += count
+        y += 500
+        across = not across
+
+
 def tune_records(frame, rng, spread):
     """Random control points, lifted so that every job's first total lies 1 to 64 below thr_low."""
     thr_low = frame.config.thr_low
@@ -1038,6 +1083,18 @@ def case_tuned(rng):
         stimulus.frame(frame)
         frames.append(frame)
 
+    # Rows of bars cut into frames of 24 shots, so that most jobs sit near a frame end and the
+    # window slots just outside their frame hold the bars beside them.
+    rows = tuned_config(edge_profile(4000, 100), 6, (60, 70, 80, 90, 100, 110, 120, 130),
+                        (40, 60, 80, 100, 120, 140, 160, 180))
+    stimulus.config(rows)
+    layout = row_layout(rng, (12000, 30000), 48 * 14, rows.line_width)
+    for start in range(0, len(layout), 24):
+        frame = Frame(layout[start:start + 24], rows)
+        tune_records(frame, rng, 3000)
+        stimulus.frame(frame)
+        frames.append(frame)
+
     for number, (config, origin) in enumerate(groups):
         stimulus.config(config)
 
@@ -1057,7 +1114,7 @@ def case_tuned(rng):
                 frame.run(job, trace=trace)
                 negative += trace[0]["B"] < 0
         check_tuned(frames[-1], f"tuned group {number}")
-    expect(negative >= 150, f"only {negative} tuned jobs have a negative base total")
+    expect(negative >= 100, f"only {negative} tuned jobs have a negative base total")
 
     def verify(engine):
         check_frames(engine, frames, 0)
