@@ -1061,17 +1061,8 @@ def check_tuned(frame, name):
 
 
 def case_tuned(rng):
-    groups = [
-        (tuned_config(edge_profile(4000, 100), 8, (16, 24, 32, 40, 48, 56, 64, 72),
-                      (40, 60, 80, 100, 120, 140, 160, 180)), (20000, 20000)),
-        (tuned_config(ringing_profile(), 3, (20, 28, 36, 44, 52, 60, 68, 76),
-                      (60, 75, 90, 105, 120, 135, 150, 165)), (40000, 9000)),
-        (tuned_config(edge_profile(4095, 70), 13, (12, 22, 32, 42, 52, 62, 72, 82),
-                      (30, 55, 80, 105, 130, 155, 180, 205)), (9000, 52000)),
-    ]
     stimulus = Stimulus()
     frames = []
-    negative = 0
 
     # crossing bars on one spot, frames back to back
     bars = tuned_config(edge_profile(4000, 100), 5, (24, 36, 48, 60, 72, 84, 96, 108),
@@ -1095,6 +1086,16 @@ def case_tuned(rng):
         stimulus.frame(frame)
         frames.append(frame)
 
+    # clusters under three profiles, one of them ringing
+    groups = [
+        (tuned_config(edge_profile(4000, 100), 8, (16, 24, 32, 40, 48, 56, 64, 72),
+                      (40, 60, 80, 100, 120, 140, 160, 180)), (20000, 20000)),
+        (tuned_config(ringing_profile(), 3, (20, 28, 36, 44, 52, 60, 68, 76),
+                      (60, 75, 90, 105, 120, 135, 150, 165)), (40000, 9000)),
+        (tuned_config(edge_profile(4095, 70), 13, (12, 22, 32, 42, 52, 62, 72, 82),
+                      (30, 55, 80, 105, 130, 155, 180, 205)), (9000, 52000)),
+    ]
+    negative = 0
     for number, (config, origin) in enumerate(groups):
         stimulus.config(config)
 
