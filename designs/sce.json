@@ -1,6 +1,7 @@
 {
   "top": "sce",
   "files": [
+    "rtl/sce_carry_save.sv",
     "rtl/sce_profile_table.sv",
     "rtl/sce_window.sv",
     "rtl/sce_ctrl_points.sv",

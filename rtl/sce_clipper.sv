@@ -1,9 +1,9 @@
 // Candidate clipper: the menu rectangle centred on the point, trimmed by every neighbour at once.
 // During the base pass each lane stores, per position of the neighbourhood, the neighbour's side of
-// the point and the distance from the point to its facing edges. A side's bound is then the nearest
+// the point and the distances from the point to its facing edges. A side's bound is the nearest
 // neighbour on that side that overlaps the rectangle in the other axis, if it is nearer than the
-// rectangle's own edge. C1 reads the menu, C2 tests y overlap, C3 to C5 reduce and form the edges.
-// Only one candidate is in flight, so the reach, seed and dose registers hold until the edges leave.
+// rectangle's own edge. C1 tests y overlap, C2 to C4 find the nearest distances two digits at a time,
+// and C5 forms the edges. Only one candidate is in flight, so C1's entry registers hold until then.
 module sce_clipper #(
     parameter int N_EVAL = 2
 ) (
@@ -22,7 +22,7 @@ module sce_clipper #(
     input  logic [N_EVAL-1:0][11:0]        neighbour_distance_y,
 
     input  logic                           start,
-    input  logic [2:0]                     index,
+    input  logic [7:0]                     entry_select,
     input  logic                           assist,
     input  logic [16:0]                    point_x,
     input  logic [16:0]                    point_y,
@@ -39,7 +39,6 @@ module sce_clipper #(
     localparam int SIDE_RIGHT = 1;
     localparam int SIDE_BELOW = 2;
     localparam int SIDE_ABOVE = 3;
-    localparam logic [11:0] FAR = 12'hFFF;
 
     function automatic logic [15:0] clamp_edge(input logic signed [18:0] edge_value);
         if (edge_value < 0) begin
@@ -51,18 +50,48 @@ module sce_clipper #(
         return edge_value[15:0];
     endfunction
 
-    function automatic logic [11:0] nearer(input logic [11:0] a, input logic [11:0] b);
-        return (a < b) ? a : b;
+    // One radix-4 digit of a minimum: the smallest digit among the active positions, and the
+    // positions that hold it. An empty set gives digit 3, so an unbounded side reads 4,095.
+    function automatic logic [25:0] nearest_digit(input logic [23:0] active, input logic [23:0][1:0] digit);
+        logic [2:0]  present;
+        logic [1:0]  smallest;
+        logic [23:0] holding;
+        for (int value = 0; value < 3; value++) begin
+            present[value] = 1'b0;
+            for (int position = 0; position < 24; position++) begin
+                present[value] = present[value] | (active[position] && digit[position] == 2'(value));
+            end
+        end
+        smallest = present[0] ? 2'd0 : present[1] ? 2'd1 : present[2] ? 2'd2 : 2'd3;
+        for (int position = 0; position < 24; position++) begin
+            holding[position] = active[position] && digit[position] == smallest;
+        end
+        return {smallest, holding};
     endfunction
 
-    // Serif and assist menus
-    logic [15:0][31:0] menu;
+    // Serif and assist menus, kept as reaches
+    // The rectangle reaches (w >> 1) left of the point and w - (w >> 1) right of it, likewise in y.
+    // An entry holds the four reaches (11, 12, 11 and 12 bits) and the dose.
+    localparam int ENTRY_BITS = 54;
+
+    logic [15:0][ENTRY_BITS-1:0] menu;
+    logic [11:0]                 config_width;
+    logic [11:0]                 config_height;
+
+    assign config_width = config_data[31:20];
+    assign config_height = config_data[19:8];
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             menu <= '0;
         end else if (config_valid && config_address[15:4] == 12'h002) begin
-            menu[config_address[3:0]] <= config_data;
+            menu[config_address[3:0]] <= {
+                config_width[11:1],
+                config_width - {1'b0, config_width[11:1]},
+                config_height[11:1],
+                config_height - {1'b0, config_height[11:1]},
+                config_data[7:0]
+            };
         end
     end
 
@@ -86,25 +115,43 @@ module sce_clipper #(
         end
     end
 
-    // C1 menu entry and reach
-    // The rectangle reaches (w >> 1) left of the point and w - (w >> 1) right of it, likewise in y.
-    logic [15:0] select_entry;
-    logic [31:0] entry;
+    // C1 menu entry and overlap in y
+    // A neighbour below the point overlaps in y when its top is within reach below, one above when
+    // its bottom is within reach above, and one that spans the point always does.
+    logic [15:0]           select_entry;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [11:0]           entry_reach_below;
+    logic [11:0]           entry_reach_above;
+    logic [POSITIONS-1:0]  overlap_y;
 
     always_comb begin
-        select_entry = 16'd1 << {assist, index};
+        select_entry = assist ? {entry_select, 8'd0} : {8'd0, entry_select};
         entry = '0;
         for (int k = 0; k < 16; k++) begin
-            entry = entry | ({32{select_entry[k]}} & menu[k]);
+            entry = entry | ({ENTRY_BITS{select_entry[k]}} & menu[k]);
         end
     end
 
-    logic        valid_c1;
-    logic [11:0] reach_left_c1;
-    logic [11:0] reach_right_c1;
-    logic [11:0] reach_below_c1;
-    logic [11:0] reach_above_c1;
-    logic [7:0]  dose_c1;
+    assign entry_reach_below = {1'b0, entry[30:20]};
+    assign entry_reach_above = entry[19:8];
+
+    always_comb begin
+        for (int position = 0; position < POSITIONS; position++) begin
+            logic [3:0]  side;
+            logic [11:0] reach;
+            side = position_side[position];
+            reach = side[SIDE_BELOW] ? entry_reach_below : entry_reach_above;
+            overlap_y[position] = (!side[SIDE_BELOW] && !side[SIDE_ABOVE]) || position_distance_y[position] < reach;
+        end
+    end
+
+    logic                 valid_c1;
+    logic [POSITIONS-1:0] overlap_y_c1;
+    logic [11:0]          reach_left_c1;
+    logic [11:0]          reach_right_c1;
+    logic [11:0]          reach_below_c1;
+    logic [11:0]          reach_above_c1;
+    logic [7:0]           dose_c1;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -116,65 +163,24 @@ module sce_clipper #(
 
     always_ff @(posedge core_clk) begin
         if (start) begin
-            reach_left_c1 <= {1'b0, entry[31:21]};
-            reach_right_c1 <= entry[31:20] - {1'b0, entry[31:21]};
-            reach_below_c1 <= {1'b0, entry[19:9]};
-            reach_above_c1 <= entry[19:8] - {1'b0, entry[19:9]};
+            overlap_y_c1 <= overlap_y;
+            reach_left_c1 <= {1'b0, entry[53:43]};
+            reach_right_c1 <= entry[42:31];
+            reach_below_c1 <= entry_reach_below;
+            reach_above_c1 <= entry_reach_above;
             dose_c1 <= entry[7:0];
         end
     end
 
-    // C2 overlap in y and the rectangle's own edges
-    // A neighbour below the point overlaps in y when its top is within reach below, one above when
-    // its bottom is within reach above, and one that spans the point always does.
-    logic [POSITIONS-1:0] overlap_y;
-
-    always_comb begin
-        for (int position = 0; position < POSITIONS; position++) begin
-            logic [3:0]  side;
-            logic [11:0] reach;
-            side = position_side[position];
-            reach = side[SIDE_BELOW] ? reach_below_c1 : reach_above_c1;
-            overlap_y[position] = (!side[SIDE_BELOW] && !side[SIDE_ABOVE]) || position_distance_y[position] < reach;
-        end
-    end
-
-    logic                 valid_c2;
-    logic [POSITIONS-1:0] overlap_y_c2;
-    logic [15:0]          left_seed_c2;
-    logic [15:0]          right_seed_c2;
-    logic [15:0]          below_seed_c2;
-    logic [15:0]          above_seed_c2;
-
-    always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            valid_c2 <= 1'b0;
-        end else begin
-            valid_c2 <= valid_c1;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (valid_c1) begin
-            overlap_y_c2 <= overlap_y;
-            left_seed_c2 <= clamp_edge(19'(point_x) - 19'(reach_left_c1));
-            right_seed_c2 <= clamp_edge(19'(point_x) + 19'(reach_right_c1));
-            below_seed_c2 <= clamp_edge(19'(point_y) - 19'(reach_below_c1));
-            above_seed_c2 <= clamp_edge(19'(point_y) + 19'(reach_above_c1));
-        end
-    end
-
-    // C3 nearest neighbour per side, 24 to 6
-    // Left and right neighbours need y overlap, and x overlap is the distance test after the trees.
+    // Bounding candidates per side
+    // Left and right neighbours need y overlap, and their x overlap is the distance test in C5.
     // Below and above neighbours span the point in x, so only their own distance matters.
-    logic [11:0] left_leaf [POSITIONS];
-    logic [11:0] right_leaf [POSITIONS];
-    logic [11:0] below_leaf [POSITIONS];
-    logic [11:0] above_leaf [POSITIONS];
-    logic [11:0] left_level [12];
-    logic [11:0] right_level [12];
-    logic [11:0] below_level [12];
-    logic [11:0] above_level [12];
+    logic [POSITIONS-1:0]      candidate_left;
+    logic [POSITIONS-1:0]      candidate_right;
+    logic [POSITIONS-1:0]      candidate_below;
+    logic [POSITIONS-1:0]      candidate_above;
+    logic [5:0][23:0][1:0]     digit_x;
+    logic [5:0][23:0][1:0]     digit_y;
 
     always_comb begin
         for (int position = 0; position < POSITIONS; position++) begin
@@ -182,85 +188,78 @@ module sce_clipper #(
             logic       spans_x;
             side = position_side[position];
             spans_x = !side[SIDE_LEFT] && !side[SIDE_RIGHT];
-            left_leaf[position] = FAR;
-            right_leaf[position] = FAR;
-            below_leaf[position] = FAR;
-            above_leaf[position] = FAR;
-            if (position_live[position] && side[SIDE_LEFT] && overlap_y_c2[position]) begin
-                left_leaf[position] = position_distance_x[position];
-            end
-            if (position_live[position] && side[SIDE_RIGHT] && overlap_y_c2[position]) begin
-                right_leaf[position] = position_distance_x[position];
-            end
-            if (position_live[position] && spans_x && side[SIDE_BELOW]) begin
-                below_leaf[position] = position_distance_y[position];
-            end
-            if (position_live[position] && spans_x && side[SIDE_ABOVE]) begin
-                above_leaf[position] = position_distance_y[position];
-            end
-        end
-        for (int k = 0; k < 12; k++) begin
-            left_level[k] = nearer(left_leaf[2 * k], left_leaf[2 * k + 1]);
-            right_level[k] = nearer(right_leaf[2 * k], right_leaf[2 * k + 1]);
-            below_level[k] = nearer(below_leaf[2 * k], below_leaf[2 * k + 1]);
-            above_level[k] = nearer(above_leaf[2 * k], above_leaf[2 * k + 1]);
-        end
-    end
-
-    logic        valid_c3;
-    logic [11:0] left_c3 [6];
-    logic [11:0] right_c3 [6];
-    logic [11:0] below_c3 [6];
-    logic [11:0] above_c3 [6];
-
-    always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            valid_c3 <= 1'b0;
-        end else begin
-            valid_c3 <= valid_c2;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (valid_c2) begin
-            for (int k = 0; k < 6; k++) begin
-                left_c3[k] <= nearer(left_level[2 * k], left_level[2 * k + 1]);
-                right_c3[k] <= nearer(right_level[2 * k], right_level[2 * k + 1]);
-                below_c3[k] <= nearer(below_level[2 * k], below_level[2 * k + 1]);
-                above_c3[k] <= nearer(above_level[2 * k], above_level[2 * k + 1]);
+            candidate_left[position] = position_live[position] && side[SIDE_LEFT] && overlap_y_c1[position];
+            candidate_right[position] = position_live[position] && side[SIDE_RIGHT] && overlap_y_c1[position];
+            candidate_below[position] = position_live[position] && spans_x && side[SIDE_BELOW];
+            candidate_above[position] = position_live[position] && spans_x && side[SIDE_ABOVE];
+            for (int digit = 0; digit < 6; digit++) begin
+                digit_x[digit][position] = position_distance_x[position][2 * digit +: 2];
+                digit_y[digit][position] = position_distance_y[position][2 * digit +: 2];
             end
         end
     end
 
-    // C4 6 to 2
-    logic        valid_c4;
-    logic [11:0] left_c4 [2];
-    logic [11:0] right_c4 [2];
-    logic [11:0] below_c4 [2];
-    logic [11:0] above_c4 [2];
+    // C2 to C4 nearest distance per side, two digits a cycle from the top
+    logic [3:0]       valid_digits;
+    logic [3:0][23:0] active [4];
+    logic [3:0][11:0] nearest [4];
 
-    always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            valid_c4 <= 1'b0;
-        end else begin
-            valid_c4 <= valid_c3;
+    assign active[0] = {candidate_above, candidate_below, candidate_right, candidate_left};
+    assign nearest[0] = '0;
+    assign valid_digits[0] = valid_c1;
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+        localparam int HIGH = 5 - 2 * stage;
+        logic [3:0][23:0] active_next;
+        logic [3:0][11:0] nearest_next;
+
+        always_comb begin
+            for (int side = 0; side < 4; side++) begin
+                logic [25:0] high_digit;
+                logic [25:0] low_digit;
+                high_digit = nearest_digit(active[stage][side], (side < 2) ? digit_x[HIGH] : digit_y[HIGH]);
+                low_digit = nearest_digit(high_digit[23:0], (side < 2) ? digit_x[HIGH - 1] : digit_y[HIGH - 1]);
+                active_next[side] = low_digit[23:0];
+                nearest_next[side] = nearest[stage][side];
+                nearest_next[side][2 * HIGH +: 2] = high_digit[25:24];
+                nearest_next[side][2 * HIGH - 2 +: 2] = low_digit[25:24];
+            end
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (!core_rst_n) begin
+                valid_digits[stage + 1] <= 1'b0;
+            end else begin
+                valid_digits[stage + 1] <= valid_digits[stage];
+            end
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (valid_digits[stage]) begin
+                active[stage + 1] <= active_next;
+                nearest[stage + 1] <= nearest_next;
+            end
         end
     end
 
+    // The rectangle's own edges, clamped
+    logic [15:0] left_seed;
+    logic [15:0] right_seed;
+    logic [15:0] below_seed;
+    logic [15:0] above_seed;
+
     always_ff @(posedge core_clk) begin
-        if (valid_c3) begin
-            for (int k = 0; k < 2; k++) begin
-                left_c4[k] <= nearer(nearer(left_c3[3 * k], left_c3[3 * k + 1]), left_c3[3 * k + 2]);
-                right_c4[k] <= nearer(nearer(right_c3[3 * k], right_c3[3 * k + 1]), right_c3[3 * k + 2]);
-                below_c4[k] <= nearer(nearer(below_c3[3 * k], below_c3[3 * k + 1]), below_c3[3 * k + 2]);
-                above_c4[k] <= nearer(nearer(above_c3[3 * k], above_c3[3 * k + 1]), above_c3[3 * k + 2]);
-            end
+        if (valid_c1) begin
+            left_seed <= clamp_edge(19'(point_x) - 19'(reach_left_c1));
+            right_seed <= clamp_edge(19'(point_x) + 19'(reach_right_c1));
+            below_seed <= clamp_edge(19'(point_y) - 19'(reach_below_c1));
+            above_seed <= clamp_edge(19'(point_y) + 19'(reach_above_c1));
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (core_rst_n && start) begin
-            assert (!valid_c1 && !valid_c2 && !valid_c3 && !valid_c4) else $error("clip started while another is in flight");
+            assert (!valid_c1 && valid_digits[3:1] == '0) else $error("clip started while another is in flight");
         end
     end
 
@@ -271,25 +270,25 @@ module sce_clipper #(
     logic [11:0] below_near;
     logic [11:0] above_near;
 
-    assign left_near = nearer(left_c4[0], left_c4[1]);
-    assign right_near = nearer(right_c4[0], right_c4[1]);
-    assign below_near = nearer(below_c4[0], below_c4[1]);
-    assign above_near = nearer(above_c4[0], above_c4[1]);
+    assign left_near = nearest[3][SIDE_LEFT];
+    assign right_near = nearest[3][SIDE_RIGHT];
+    assign below_near = nearest[3][SIDE_BELOW];
+    assign above_near = nearest[3][SIDE_ABOVE];
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             candidate_valid <= 1'b0;
         end else begin
-            candidate_valid <= valid_c4;
+            candidate_valid <= valid_digits[3];
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (valid_c4) begin
-            candidate_x0 <= (left_near < reach_left_c1) ? clamp_edge(19'(point_x) - 19'(left_near)) : left_seed_c2;
-            candidate_x1 <= (right_near < reach_right_c1) ? clamp_edge(19'(point_x) + 19'(right_near)) : right_seed_c2;
-            candidate_y0 <= (below_near < reach_below_c1) ? clamp_edge(19'(point_y) - 19'(below_near)) : below_seed_c2;
-            candidate_y1 <= (above_near < reach_above_c1) ? clamp_edge(19'(point_y) + 19'(above_near)) : above_seed_c2;
+        if (valid_digits[3]) begin
+            candidate_x0 <= (left_near < reach_left_c1) ? clamp_edge(19'(point_x) - 19'(left_near)) : left_seed;
+            candidate_x1 <= (right_near < reach_right_c1) ? clamp_edge(19'(point_x) + 19'(right_near)) : right_seed;
+            candidate_y0 <= (below_near < reach_below_c1) ? clamp_edge(19'(point_y) - 19'(below_near)) : below_seed;
+            candidate_y1 <= (above_near < reach_above_c1) ? clamp_edge(19'(point_y) + 19'(above_near)) : above_seed;
             candidate_dose <= dose_c1;
         end
     end

@@ -1,7 +1,7 @@
-// Control points of the active job and its background G at the point.
-// G is formed by six linear interpolations through one shared three-stage unit: the two x
-// interpolations of each layer, then the y interpolation of each layer, eleven cycles in all.
-// Each step computes a * 256 + (b - a) * f, which is exactly a * (256 - f) + b * f.
+// Control points of the active job and its background G at the point. G is formed by six linear
+// interpolations through one shared four-stage unit, the two x interpolations of each layer and
+// then the y interpolation of each layer, thirteen cycles from the point. Each step computes
+// a * 256 + (b - a) * f, which is exactly a * (256 - f) + b * f.
 module sce_ctrl_points (
     input  logic                  core_clk,
     input  logic                  core_rst_n,
@@ -59,8 +59,8 @@ module sce_ctrl_points (
     end
 
     // Step sequence
-    // Steps 0 to 3 give ab1, cd1, ab2 and cd2, step 4 gives the backscatter and step 6 the
-    // fogging. Step 5 is empty because cd2 leaves the unit only at the end of step 5.
+    // Steps 0 to 3 give ab1, cd1, ab2 and cd2, step 5 gives the backscatter and step 7 the
+    // fogging. Steps 4 and 6 are empty, because each y step waits for its cd to leave the unit.
     logic       running;
     logic [3:0] step;
 
@@ -72,7 +72,7 @@ module sce_ctrl_points (
             running <= 1'b1;
             step <= '0;
         end else if (running) begin
-            running <= step != 4'd6;
+            running <= step != 4'd7;
             step <= step + 4'd1;
         end
     end
@@ -114,12 +114,12 @@ module sce_ctrl_points (
                 operand_b = 24'(points[7]);
                 operand_fraction = fraction_x2;
             end
-            4'd4: begin
+            4'd5: begin
                 operand_a = interpolation_ab1;
                 operand_b = interpolation_cd1;
                 operand_fraction = fraction_y1;
             end
-            4'd6: begin
+            4'd7: begin
                 operand_a = interpolation_ab2;
                 operand_b = interpolation_cd2;
                 operand_fraction = fraction_y2;
@@ -130,7 +130,30 @@ module sce_ctrl_points (
         endcase
     end
 
-    // Interpolation unit
+    // Interpolation unit, operands first
+    logic               valid_i0;
+    logic [3:0]         step_i0;
+    logic [23:0]        start_i0;
+    logic [23:0]        end_i0;
+    logic [7:0]         fraction_i0;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            valid_i0 <= 1'b0;
+        end else begin
+            valid_i0 <= issue;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (issue) begin
+            step_i0 <= step;
+            start_i0 <= operand_a;
+            end_i0 <= operand_b;
+            fraction_i0 <= operand_fraction;
+        end
+    end
+
     logic               valid_i1;
     logic [3:0]         step_i1;
     logic [23:0]        start_i1;
@@ -139,8 +162,8 @@ module sce_ctrl_points (
 
     logic               valid_i2;
     logic [3:0]         step_i2;
-    logic [23:0]        start_i2;
-    logic signed [32:0] scaled_i2;
+    logic [32:0]        sum_i2;
+    logic [32:0]        carry_i2;
 
     logic [31:0]        result_i3;
 
@@ -149,29 +172,52 @@ module sce_ctrl_points (
             valid_i1 <= 1'b0;
             valid_i2 <= 1'b0;
         end else begin
-            valid_i1 <= issue;
+            valid_i1 <= valid_i0;
             valid_i2 <= valid_i1;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (issue) begin
-            step_i1 <= step;
-            start_i1 <= operand_a;
-            delta_i1 <= $signed({1'b0, operand_b}) - $signed({1'b0, operand_a});
-            fraction_i1 <= operand_fraction;
+        if (valid_i0) begin
+            step_i1 <= step_i0;
+            start_i1 <= start_i0;
+            delta_i1 <= $signed({1'b0, end_i0}) - $signed({1'b0, start_i0});
+            fraction_i1 <= fraction_i0;
         end
     end
+
+    // a * 256 + (b - a) * f in carry-save form
+    // The eight partial products and the start value reduce to two words, so the single
+    // carry-propagate addition is left to the next stage. Modulo 2^33 the result is exact.
+    logic [8:0][32:0] term;
+    logic [32:0]      term_sum;
+    logic [32:0]      term_carry;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            term[k] = fraction_i1[k] ? 33'(33'(delta_i1) << k) : '0;
+        end
+        term[8] = {1'b0, start_i1, 8'd0};
+    end
+
+    sce_carry_save #(
+        .OPERANDS (9),
+        .WIDTH    (33)
+    ) u_terms (
+        .operand (term),
+        .sum     (term_sum),
+        .carry   (term_carry)
+    );
 
     always_ff @(posedge core_clk) begin
         if (valid_i1) begin
             step_i2 <= step_i1;
-            start_i2 <= start_i1;
-            scaled_i2 <= delta_i1 * $signed({1'b0, fraction_i1});
+            sum_i2 <= term_sum;
+            carry_i2 <= term_carry;
         end
     end
 
-    assign result_i3 = 32'({start_i2, 8'd0} + 33'(scaled_i2));
+    assign result_i3 = 32'(sum_i2 + carry_i2);
 
     always_ff @(posedge core_clk) begin
         if (valid_i2) begin
@@ -180,7 +226,7 @@ module sce_ctrl_points (
                 4'd1: interpolation_cd1 <= result_i3[23:0];
                 4'd2: interpolation_ab2 <= result_i3[23:0];
                 4'd3: interpolation_cd2 <= result_i3[23:0];
-                4'd4: backscatter <= result_i3[31:16];
+                4'd5: backscatter <= result_i3[31:16];
                 default: fogging <= result_i3[31:16];
             endcase
         end
@@ -193,7 +239,7 @@ module sce_ctrl_points (
         if (!core_rst_n) begin
             sum_layers <= 1'b0;
         end else begin
-            sum_layers <= valid_i2 && step_i2 == 4'd6;
+            sum_layers <= valid_i2 && step_i2 == 4'd7;
         end
     end
 
@@ -206,7 +252,7 @@ module sce_ctrl_points (
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             background_valid <= 1'b0;
-        end else if (point_valid) begin
+        end else if (job_load) begin
             background_valid <= 1'b0;
         end else if (sum_layers) begin
             background_valid <= 1'b1;

@@ -15,7 +15,6 @@ module sce_decision (
     input  logic                  pass_valid,
     input  logic                  pass_base,
     input  logic signed [23:0]    pass_total,
-    input  logic signed [23:0]    base_total,
     input  logic [22:0]           background,
     input  logic                  background_valid,
 
@@ -27,7 +26,7 @@ module sce_decision (
     input  logic [7:0]            candidate_dose,
 
     output logic                  clip_start,
-    output logic [2:0]            clip_index,
+    output logic [7:0]            clip_entry,
 
     output logic                  job_done,
     output logic                  job_added,
@@ -86,19 +85,53 @@ module sce_decision (
         end
     end
 
+    // Margins of the job
+    // With M_low = thr_low - G - B and M_high = G + B - thr_high, taken once per job, every
+    // decision needs one addition: shortfall = M_low - C and excess = M_high + C. Before the base
+    // pass they hold thr_low - G and G - thr_high, and the base pass folds B in (with C = 0).
+    logic               background_taken;
+    logic signed [25:0] margin_low;
+    logic signed [25:0] margin_high;
+    logic signed [25:0] shortfall_next;
+    logic signed [25:0] excess_next;
+
+    assign shortfall_next = margin_low - 26'(pass_total);
+    assign excess_next = margin_high + 26'(pass_total);
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            background_taken <= 1'b0;
+        end else if (job_start) begin
+            background_taken <= 1'b0;
+        end else if (background_valid) begin
+            background_taken <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (background_valid && !background_taken) begin
+            margin_low <= 26'(threshold_low) - 26'({1'b0, background});
+            margin_high <= 26'({1'b0, background}) - 26'(threshold_high);
+        end else if (pass_valid && pass_base) begin
+            margin_low <= shortfall_next;
+            margin_high <= excess_next;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n && pass_valid) begin
+            assert (background_taken) else $error("background not ready at a decision");
+        end
+    end
+
     // D1 shortfall below thr_low and excess over thr_high
     // T saturates only upwards, so T < thr_low exactly when the sum is, and T > thr_high exactly
     // when the sum is and thr_high is below the saturation limit. A saturated T with thr_high at
     // the limit is in the band.
-    logic signed [23:0] point_base;
-    logic signed [23:0] point_candidate;
     logic               total_valid;
     logic               total_base;
     logic signed [25:0] shortfall;
     logic signed [25:0] excess;
-
-    assign point_base = pass_base ? pass_total : base_total;
-    assign point_candidate = pass_base ? '0 : pass_total;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -111,14 +144,8 @@ module sce_decision (
     always_ff @(posedge core_clk) begin
         if (pass_valid) begin
             total_base <= pass_base;
-            shortfall <= 26'(threshold_low) - 26'(point_base) - 26'(point_candidate) - 26'({1'b0, background});
-            excess <= 26'(point_base) + 26'(point_candidate) + 26'({1'b0, background}) - 26'(threshold_high);
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (core_rst_n && pass_valid) begin
-            assert (background_valid) else $error("background not ready at a decision");
+            shortfall <= shortfall_next;
+            excess <= excess_next;
         end
     end
 
@@ -175,9 +202,13 @@ module sce_decision (
         end
     end
 
+    // The clipper takes the menu entry one-hot, to keep a decoder off its first stage.
+    logic [2:0] clip_index;
+
     always_ff @(posedge core_clk) begin
         if (total_valid) begin
             clip_index <= next_index;
+            clip_entry <= 8'd1 << next_index;
             decisions <= total_base ? 3'd1 : decisions + 3'd1;
         end
     end

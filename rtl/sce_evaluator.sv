@@ -1,11 +1,7 @@
-// One evaluator lane: the intensity r of one shot at the job's point, one shot a cycle.
-// The far edges are x1 + width and y1 + height, so a window shot arrives as (x, x, w) and the
-// clipped candidate as (x0, x1, 0).
-// Stages E1 to E7 each carry a valid bit, and the data registers load only for a live shot
-// (valid, in range, with area), so out-of-range slots and idle cycles cost no clock power.
-// A dead shot travels as valid with live low, and the accumulate counts it as zero. During the
-// base pass the lane also reports, for each position it reads, whether a neighbour is there, its
-// side of the point and its distance to the point, all from the E1 differences.
+// One evaluator lane: the intensity r of one shot at the job's point, one shot a cycle, handed to
+// the accumulate in carry-save form. Each stage carries a valid bit and loads its data only for a
+// live shot, so out-of-range slots and idle cycles cost no clock power. During the base pass the
+// lane also reports each neighbour's side of the point and its distances, which the clipper keeps.
 module sce_evaluator (
     input  logic               core_clk,
     input  logic               core_rst_n,
@@ -16,10 +12,8 @@ module sce_evaluator (
     input  logic [4:0]         in_position,
     input  logic [16:0]        in_x0,
     input  logic [16:0]        in_x1,
-    input  logic [11:0]        in_width,
     input  logic [16:0]        in_y0,
     input  logic [16:0]        in_y1,
-    input  logic [11:0]        in_height,
     input  logic [7:0]         in_dose,
     input  logic [16:0]        point_x,
     input  logic [16:0]        point_y,
@@ -38,7 +32,9 @@ module sce_evaluator (
     output logic               out_valid,
     output logic               out_live,
     output logic [2:0]         out_tag,
-    output logic signed [15:0] out_intensity
+    output logic [17:0]        out_sum,
+    output logic [17:0]        out_carry,
+    output logic               out_round
 );
 
     // Clamp a difference to -128..127 and offset it to 0..255.
@@ -57,10 +53,9 @@ module sce_evaluator (
     logic                valid_e1;
     logic                live_e1;
     logic                neighbour_e1;
-    logic                range_e1;
     logic [2:0]          tag_e1;
     logic [4:0]          position_e1;
-    logic signed [17:0]  difference_e1 [4];
+    logic signed [17:0]  difference [4];
     logic [7:0]          dose_e1;
 
     always_ff @(posedge core_clk) begin
@@ -75,7 +70,6 @@ module sce_evaluator (
         if (in_valid) begin
             live_e1 <= in_live;
             neighbour_e1 <= in_tag[TAG_BASE];
-            range_e1 <= in_live;
             tag_e1 <= in_tag;
             position_e1 <= in_position;
         end
@@ -83,10 +77,10 @@ module sce_evaluator (
 
     always_ff @(posedge core_clk) begin
         if (in_valid && in_live) begin
-            difference_e1[0] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x0});
-            difference_e1[1] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x1}) - $signed({6'b0, in_width});
-            difference_e1[2] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y0});
-            difference_e1[3] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y1}) - $signed({6'b0, in_height});
+            difference[0] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x0});
+            difference[1] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x1});
+            difference[2] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y0});
+            difference[3] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y1});
             dose_e1 <= in_dose;
         end
     end
@@ -103,24 +97,29 @@ module sce_evaluator (
     logic below;
     logic above;
 
-    assign left = !difference_e1[1][17];
-    assign right = !left && (difference_e1[0][17] || difference_e1[0] == '0);
-    assign below = !difference_e1[3][17];
-    assign above = !below && (difference_e1[2][17] || difference_e1[2] == '0);
+    assign left = !difference[1][17];
+    assign right = !left && (difference[0][17] || difference[0] == '0);
+    assign below = !difference[3][17];
+    assign above = !below && (difference[2][17] || difference[2] == '0);
 
     assign neighbour_valid = valid_e1 && neighbour_e1;
-    assign neighbour_live = range_e1;
+    assign neighbour_live = live_e1;
     assign neighbour_position = position_e1;
     assign neighbour_side = {above, below, right, left};
-    assign neighbour_distance_x = left ? near_distance(difference_e1[1]) : near_distance(-difference_e1[0]);
-    assign neighbour_distance_y = below ? near_distance(difference_e1[3]) : near_distance(-difference_e1[2]);
+    assign neighbour_distance_x = left ? near_distance(difference[1]) : near_distance(-difference[0]);
+    assign neighbour_distance_y = below ? near_distance(difference[3]) : near_distance(-difference[2]);
 
     // E2 segment and fraction
+    // A shot without area adds nothing. Only a clipped candidate can have its far edge before its
+    // near one, and a window shot of zero width or height would give zero anyway.
     logic                valid_e2;
     logic                live_e2;
     logic [2:0]          tag_e2;
     logic [7:0]          index_e2 [4];
     logic [7:0]          dose_e2;
+    logic                has_area;
+
+    assign has_area = (difference[0] > difference[1]) && (difference[2] > difference[3]);
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -129,12 +128,6 @@ module sce_evaluator (
             valid_e2 <= valid_e1;
         end
     end
-
-    // A shot without area adds nothing. Only a clipped candidate can have its far edge before its
-    // near one, and a window shot of zero width or height would give zero anyway.
-    logic has_area;
-
-    assign has_area = (difference_e1[0] > difference_e1[1]) && (difference_e1[2] > difference_e1[3]);
 
     always_ff @(posedge core_clk) begin
         if (valid_e1) begin
@@ -146,7 +139,7 @@ module sce_evaluator (
     always_ff @(posedge core_clk) begin
         if (valid_e1 && live_e1) begin
             for (int k = 0; k < 4; k++) begin
-                index_e2[k] <= profile_index(difference_e1[k]);
+                index_e2[k] <= profile_index(difference[k]);
             end
             dose_e2 <= dose_e1;
         end
@@ -255,54 +248,137 @@ module sce_evaluator (
         end
     end
 
-    // E6 product of the profiles
-    logic                valid_e6;
-    logic                live_e6;
-    logic [2:0]          tag_e6;
-    logic signed [15:0]  product_e6;
-    logic [7:0]          dose_e6;
+    // E6a product of the profiles in carry-save form
+    // The signed 14 x 14 product is the sum of fourteen shifted copies of fx, the last one
+    // negated as its complement plus one, all taken modulo 2^28.
+    logic [14:0][27:0] product_term;
+    logic [27:0]       product_sum;
+    logic [27:0]       product_carry;
+
+    always_comb begin
+        for (int k = 0; k < 13; k++) begin
+            product_term[k] = profile_y_e5[k] ? 28'(28'(profile_x_e5) << k) : '0;
+        end
+        product_term[13] = profile_y_e5[13] ? 28'(~28'(profile_x_e5) << 13) : '0;
+        product_term[14] = profile_y_e5[13] ? 28'(1 << 13) : '0;
+    end
+
+    sce_carry_save #(
+        .OPERANDS (15),
+        .WIDTH    (28)
+    ) u_product (
+        .operand (product_term),
+        .sum     (product_sum),
+        .carry   (product_carry)
+    );
+
+    logic                valid_e6a;
+    logic                live_e6a;
+    logic [2:0]          tag_e6a;
+    logic [27:0]         product_sum_e6a;
+    logic [27:0]         product_carry_e6a;
+    logic [7:0]          dose_e6a;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            valid_e6 <= 1'b0;
+            valid_e6a <= 1'b0;
         end else begin
-            valid_e6 <= valid_e5;
+            valid_e6a <= valid_e5;
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (valid_e5) begin
-            live_e6 <= live_e5;
-            tag_e6 <= tag_e5;
+            live_e6a <= live_e5;
+            tag_e6a <= tag_e5;
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (valid_e5 && live_e5) begin
-            product_e6 <= 16'((28'(profile_x_e5) * 28'(profile_y_e5)) >>> 12);
-            dose_e6 <= dose_e5;
+            product_sum_e6a <= product_sum;
+            product_carry_e6a <= product_carry;
+            dose_e6a <= dose_e5;
         end
     end
 
-    // E7 dose scaling
+    // E6b q = (fx * fy) >>> 12
+    logic                valid_e6b;
+    logic                live_e6b;
+    logic [2:0]          tag_e6b;
+    logic [15:0]         product;
+    logic signed [15:0]  product_e6b;
+    logic [7:0]          dose_e6b;
+
+    assign product = 16'((product_sum_e6a + product_carry_e6a) >> 12);
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            valid_e6b <= 1'b0;
+        end else begin
+            valid_e6b <= valid_e6a;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (valid_e6a) begin
+            live_e6b <= live_e6a;
+            tag_e6b <= tag_e6a;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (valid_e6a && live_e6a) begin
+            product_e6b <= product;
+            dose_e6b <= dose_e6a;
+        end
+    end
+
+    // E7 dose scaling in carry-save form
+    // r = (q * dose) >>> 8 leaves as the top 18 bits of both words modulo 2^26 and the carry out
+    // of their low bytes. Their sum modulo 2^18 is r, and the accumulate adds them for every lane.
+    logic [7:0][25:0] dose_term;
+    logic [25:0]      dosed_sum;
+    logic [25:0]      dosed_carry;
+    logic             low_carry;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            dose_term[k] = dose_e6b[k] ? 26'(26'(product_e6b) << k) : '0;
+        end
+    end
+
+    sce_carry_save #(
+        .OPERANDS (8),
+        .WIDTH    (26)
+    ) u_dose (
+        .operand (dose_term),
+        .sum     (dosed_sum),
+        .carry   (dosed_carry)
+    );
+
+    assign low_carry = 1'(({1'b0, dosed_sum[7:0]} + {1'b0, dosed_carry[7:0]}) >> 8);
+
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             out_valid <= 1'b0;
         end else begin
-            out_valid <= valid_e6;
+            out_valid <= valid_e6b;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (valid_e6) begin
-            out_live <= live_e6;
-            out_tag <= tag_e6;
+        if (valid_e6b) begin
+            out_live <= live_e6b;
+            out_tag <= tag_e6b;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (valid_e6 && live_e6) begin
-            out_intensity <= 16'((25'(product_e6) * 25'($signed({1'b0, dose_e6}))) >>> 8);
+        if (valid_e6b && live_e6b) begin
+            out_sum <= dosed_sum[25:8];
+            out_carry <= dosed_carry[25:8];
+            out_round <= low_carry;
         end
     end
 

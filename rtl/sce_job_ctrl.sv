@@ -21,10 +21,10 @@ module sce_job_ctrl #(
     output logic [N_EVAL-1:0][7:0]         read_count,
     output logic [N_EVAL-1:0]              read_wanted,
     input  logic                           own_live,
-    input  logic [15:0]                    own_x,
-    input  logic [15:0]                    own_y,
-    input  logic [11:0]                    own_width,
-    input  logic [11:0]                    own_height,
+    input  logic [16:0]                    own_x0,
+    input  logic [16:0]                    own_x1,
+    input  logic [16:0]                    own_y0,
+    input  logic [16:0]                    own_y1,
 
     output logic                           point_valid,
     output logic [16:0]                    point_x,
@@ -122,15 +122,19 @@ module sce_job_ctrl #(
     // Active job
     logic [3:0] active_tag;
     logic [2:0] active_code;
+    logic [7:0] active_count;
+    logic       own_read;
     logic       setup;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             busy <= 1'b0;
+            own_read <= 1'b0;
             setup <= 1'b0;
         end else begin
             busy <= activate || (busy && !job_done);
-            setup <= activate;
+            own_read <= activate;
+            setup <= own_read;
         end
     end
 
@@ -146,6 +150,7 @@ module sce_job_ctrl #(
     always_ff @(posedge core_clk) begin
         if (activate) begin
             active_tag <= queue_tag;
+            active_count <= queue_count;
             active_code <= queue_code;
             position_low <= (offset_first < -8'sd12) ? 5'd0 : 5'(offset_first + 8'sd12);
             position_high <= (offset_last > 8'sd11) ? 5'd23 : 5'(offset_last + 8'sd12);
@@ -160,27 +165,25 @@ module sce_job_ctrl #(
         end
     end
 
-    // Point of the job, from its own shot read in the activation cycle
-    logic [11:0] offset_x;
-    logic [11:0] offset_y;
+    // Point of the job, from its own shot read in the cycle after activation
+    logic [16:0] middle_x;
+    logic [16:0] middle_y;
 
-    always_comb begin
-        case (active_code)
-            3'd1, 3'd2, 3'd7: offset_x = own_width;
-            3'd4, 3'd5: offset_x = own_width >> 1;
-            default: offset_x = '0;
-        endcase
-        case (active_code)
-            3'd2, 3'd3, 3'd5: offset_y = own_height;
-            3'd6, 3'd7: offset_y = own_height >> 1;
-            default: offset_y = '0;
-        endcase
-    end
+    assign middle_x = 17'(({1'b0, own_x0} + {1'b0, own_x1}) >> 1);
+    assign middle_y = 17'(({1'b0, own_y0} + {1'b0, own_y1}) >> 1);
 
     always_ff @(posedge core_clk) begin
         if (setup) begin
-            point_x <= 17'(own_x) + 17'(offset_x);
-            point_y <= 17'(own_y) + 17'(offset_y);
+            case (active_code)
+                3'd0, 3'd3, 3'd6: point_x <= own_x0;
+                3'd1, 3'd2, 3'd7: point_x <= own_x1;
+                default: point_x <= middle_x;
+            endcase
+            case (active_code)
+                3'd0, 3'd1, 3'd4: point_y <= own_y0;
+                3'd2, 3'd3, 3'd5: point_y <= own_y1;
+                default: point_y <= middle_y;
+            endcase
         end
     end
 
@@ -203,17 +206,20 @@ module sce_job_ctrl #(
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             issuing <= 1'b0;
-        end else if (setup) begin
+        end else if (own_read) begin
             issuing <= 1'b1;
         end else if (issue_last) begin
             issuing <= 1'b0;
         end
     end
 
+    // The read counts come straight from registers, first the job's own count, then the base pass.
     always_ff @(posedge core_clk) begin
         for (int lane = 0; lane < N_EVAL; lane++) begin
             if (activate) begin
-                issue_count[lane] <= queue_count - 8'(WINDOW_BEFORE) + 8'(lane);
+                issue_count[lane] <= queue_count;
+            end else if (own_read) begin
+                issue_count[lane] <= active_count - 8'(WINDOW_BEFORE) + 8'(lane);
             end else if (issuing) begin
                 issue_count[lane] <= issue_count[lane] + 8'(N_EVAL);
             end
@@ -221,25 +227,21 @@ module sce_job_ctrl #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (setup) begin
+        if (own_read) begin
             issue_position <= '0;
         end else if (issuing) begin
             issue_position <= issue_position + 5'(N_EVAL);
         end
     end
 
-    assign read_enable = activate || issuing;
+    assign read_enable = own_read || issuing;
+    assign read_count = issue_count;
 
     always_comb begin
         for (int lane = 0; lane < N_EVAL; lane++) begin
             logic [4:0] position;
             position = issue_position + 5'(lane);
-            read_count[lane] = issue_count[lane];
-            read_wanted[lane] = position >= position_low && position <= position_high;
-        end
-        if (activate) begin
-            read_count[0] = queue_count;
-            read_wanted[0] = 1'b1;
+            read_wanted[lane] = own_read || (position >= position_low && position <= position_high);
         end
     end
 

@@ -88,10 +88,10 @@ module sce_tile #(
     logic [63:0]             job_shot;
 
     logic [N_EVAL-1:0]       read_live;
-    logic [N_EVAL-1:0][15:0] read_x;
-    logic [N_EVAL-1:0][15:0] read_y;
-    logic [N_EVAL-1:0][11:0] read_width;
-    logic [N_EVAL-1:0][11:0] read_height;
+    logic [N_EVAL-1:0][16:0] read_x0;
+    logic [N_EVAL-1:0][16:0] read_x1;
+    logic [N_EVAL-1:0][16:0] read_y0;
+    logic [N_EVAL-1:0][16:0] read_y1;
     logic [N_EVAL-1:0][7:0]  read_dose;
 
     sce_job_ctrl #(
@@ -109,10 +109,10 @@ module sce_tile #(
         .read_count     (read_count),
         .read_wanted    (read_wanted),
         .own_live       (read_live[0]),
-        .own_x          (read_x[0]),
-        .own_y          (read_y[0]),
-        .own_width      (read_width[0]),
-        .own_height     (read_height[0]),
+        .own_x0         (read_x0[0]),
+        .own_x1         (read_x1[0]),
+        .own_y0         (read_y0[0]),
+        .own_y1         (read_y1[0]),
         .point_valid    (point_valid),
         .point_x        (point_x),
         .point_y        (point_y),
@@ -139,10 +139,10 @@ module sce_tile #(
         .read_count  (read_count),
         .read_wanted (read_wanted),
         .read_live   (read_live),
-        .read_x      (read_x),
-        .read_y      (read_y),
-        .read_width  (read_width),
-        .read_height (read_height),
+        .read_x0     (read_x0),
+        .read_x1     (read_x1),
+        .read_y0     (read_y0),
+        .read_y1     (read_y1),
         .read_dose   (read_dose)
     );
 
@@ -167,7 +167,7 @@ module sce_tile #(
 
     // Clipper
     logic        clip_start;
-    logic [2:0]  clip_index;
+    logic [7:0]  clip_entry;
     logic        candidate_valid;
     logic [15:0] candidate_x0;
     logic [15:0] candidate_x1;
@@ -197,7 +197,7 @@ module sce_tile #(
         .neighbour_distance_x (neighbour_distance_x),
         .neighbour_distance_y (neighbour_distance_y),
         .start                (clip_start),
-        .index                (clip_index),
+        .entry_select         (clip_entry),
         .assist               (job_assist),
         .point_x              (point_x),
         .point_y              (point_y),
@@ -220,7 +220,9 @@ module sce_tile #(
     // verilator lint_off UNUSEDSIGNAL
     logic [N_EVAL-1:0][2:0]       lane_out_tag;
     // verilator lint_on UNUSEDSIGNAL
-    logic [N_EVAL-1:0][15:0]      lane_out_intensity;
+    logic [N_EVAL-1:0][17:0]      lane_out_sum;
+    logic [N_EVAL-1:0][17:0]      lane_out_carry;
+    logic [N_EVAL-1:0]            lane_out_round;
 
     sce_profile_table #(
         .N_EVAL (N_EVAL)
@@ -242,10 +244,8 @@ module sce_tile #(
         logic [4:0]  in_position;
         logic [16:0] in_x0;
         logic [16:0] in_x1;
-        logic [11:0] in_width;
         logic [16:0] in_y0;
         logic [16:0] in_y1;
-        logic [11:0] in_height;
         logic [7:0]  in_dose;
 
         if (lane == 0) begin : g_candidate
@@ -253,24 +253,20 @@ module sce_tile #(
             assign in_live = candidate_valid || read_live[0];
             assign in_tag = candidate_valid ? 3'b011 : lane_tag;
             assign in_position = lane_position;
-            assign in_x0 = candidate_valid ? {1'b0, candidate_x0} : {1'b0, read_x[0]};
-            assign in_x1 = candidate_valid ? {1'b0, candidate_x1} : {1'b0, read_x[0]};
-            assign in_width = candidate_valid ? 12'd0 : read_width[0];
-            assign in_y0 = candidate_valid ? {1'b0, candidate_y0} : {1'b0, read_y[0]};
-            assign in_y1 = candidate_valid ? {1'b0, candidate_y1} : {1'b0, read_y[0]};
-            assign in_height = candidate_valid ? 12'd0 : read_height[0];
+            assign in_x0 = candidate_valid ? {1'b0, candidate_x0} : read_x0[0];
+            assign in_x1 = candidate_valid ? {1'b0, candidate_x1} : read_x1[0];
+            assign in_y0 = candidate_valid ? {1'b0, candidate_y0} : read_y0[0];
+            assign in_y1 = candidate_valid ? {1'b0, candidate_y1} : read_y1[0];
             assign in_dose = candidate_valid ? candidate_dose : read_dose[0];
         end else begin : g_window
             assign in_valid = lane_valid;
             assign in_live = read_live[lane];
             assign in_tag = lane_tag;
             assign in_position = lane_position + 5'(lane);
-            assign in_x0 = {1'b0, read_x[lane]};
-            assign in_x1 = {1'b0, read_x[lane]};
-            assign in_width = read_width[lane];
-            assign in_y0 = {1'b0, read_y[lane]};
-            assign in_y1 = {1'b0, read_y[lane]};
-            assign in_height = read_height[lane];
+            assign in_x0 = read_x0[lane];
+            assign in_x1 = read_x1[lane];
+            assign in_y0 = read_y0[lane];
+            assign in_y1 = read_y1[lane];
             assign in_dose = read_dose[lane];
         end
 
@@ -283,10 +279,8 @@ module sce_tile #(
             .in_position   (in_position),
             .in_x0         (in_x0),
             .in_x1         (in_x1),
-            .in_width      (in_width),
             .in_y0         (in_y0),
             .in_y1         (in_y1),
-            .in_height     (in_height),
             .in_dose       (in_dose),
             .point_x       (point_x),
             .point_y       (point_y),
@@ -302,7 +296,9 @@ module sce_tile #(
             .out_valid     (lane_out_valid[lane]),
             .out_live      (lane_out_live[lane]),
             .out_tag       (lane_out_tag[lane]),
-            .out_intensity (lane_out_intensity[lane])
+            .out_sum       (lane_out_sum[lane]),
+            .out_carry     (lane_out_carry[lane]),
+            .out_round     (lane_out_round[lane])
         );
     end
 
@@ -310,7 +306,6 @@ module sce_tile #(
     logic               pass_valid;
     logic               pass_base;
     logic signed [23:0] pass_total;
-    logic signed [23:0] base_total;
 
     sce_accumulate #(
         .N_EVAL (N_EVAL)
@@ -320,11 +315,12 @@ module sce_tile #(
         .lane_valid     (lane_out_valid),
         .lane_tag       (lane_out_tag[0]),
         .lane_live      (lane_out_live),
-        .lane_intensity (lane_out_intensity),
+        .lane_sum       (lane_out_sum),
+        .lane_carry     (lane_out_carry),
+        .lane_round     (lane_out_round),
         .pass_valid     (pass_valid),
         .pass_base      (pass_base),
-        .pass_total     (pass_total),
-        .base_total     (base_total)
+        .pass_total     (pass_total)
     );
 
     sce_decision u_decision (
@@ -337,7 +333,6 @@ module sce_tile #(
         .pass_valid       (pass_valid),
         .pass_base        (pass_base),
         .pass_total       (pass_total),
-        .base_total       (base_total),
         .background       (background),
         .background_valid (background_valid),
         .candidate_valid (candidate_valid),
@@ -347,7 +342,7 @@ module sce_tile #(
         .candidate_y1    (candidate_y1),
         .candidate_dose  (candidate_dose),
         .clip_start      (clip_start),
-        .clip_index      (clip_index),
+        .clip_entry      (clip_entry),
         .job_done        (job_done),
         .job_added       (job_added),
         .job_shot        (job_shot)

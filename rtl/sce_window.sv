@@ -1,7 +1,7 @@
 // Shot window: 32 slots written by the broadcast at slot (count mod 32), read by the evaluator lanes.
-// A slot keeps only bits 7:5 of its count, because bits 4:0 are the slot number. A read names the
-// count that it wants, and it is live only when the slot holds exactly that count, so a slot that
-// the broadcast has not reached yet or has already moved past never adds to a job.
+// A slot keeps its shot as edges (x1 = x + w, y1 = y + h) and only bits 7:5 of its count, because
+// bits 4:0 are the slot number. A read names the count that it wants and is live only when the slot
+// holds exactly that count, so a slot that the broadcast has not reached or has moved past adds nothing.
 module sce_window #(
     parameter int N_EVAL = 2
 ) (
@@ -16,16 +16,18 @@ module sce_window #(
     input  logic [N_EVAL-1:0][7:0]         read_count,
     input  logic [N_EVAL-1:0]              read_wanted,
     output logic [N_EVAL-1:0]              read_live,
-    output logic [N_EVAL-1:0][15:0]        read_x,
-    output logic [N_EVAL-1:0][15:0]        read_y,
-    output logic [N_EVAL-1:0][11:0]        read_width,
-    output logic [N_EVAL-1:0][11:0]        read_height,
+    output logic [N_EVAL-1:0][16:0]        read_x0,
+    output logic [N_EVAL-1:0][16:0]        read_x1,
+    output logic [N_EVAL-1:0][16:0]        read_y0,
+    output logic [N_EVAL-1:0][16:0]        read_y1,
     output logic [N_EVAL-1:0][7:0]         read_dose
 );
 
-    logic [31:0]       slot_valid;
-    logic [31:0][2:0]  slot_turn;
-    logic [31:0][63:0] slot_shot;
+    localparam int EDGE_BITS = 74;
+
+    logic [31:0]                slot_valid;
+    logic [31:0][2:0]           slot_turn;
+    logic [31:0][EDGE_BITS-1:0] slot_edges;
 
     // Slot writes
     logic [4:0] write_slot;
@@ -44,7 +46,13 @@ module sce_window #(
         for (int slot = 0; slot < 32; slot++) begin
             if (write_valid && write_slot == 5'(slot)) begin
                 slot_turn[slot] <= write_count[7:5];
-                slot_shot[slot] <= write_shot;
+                slot_edges[slot] <= {
+                    write_shot[63:48],
+                    17'(write_shot[63:48]) + 17'(write_shot[31:20]),
+                    write_shot[47:32],
+                    17'(write_shot[47:32]) + 17'(write_shot[19:8]),
+                    write_shot[7:0]
+                };
             end
         end
     end
@@ -52,17 +60,17 @@ module sce_window #(
     // Read ports, one-hot selects
     for (genvar lane = 0; lane < N_EVAL; lane++) begin : g_read
         logic [31:0] select;
-        logic [63:0] shot;
+        logic [EDGE_BITS-1:0] edges;
         logic [2:0]  turn;
         logic        valid;
 
         always_comb begin
             select = 32'd1 << read_count[lane][4:0];
-            shot = '0;
+            edges = '0;
             turn = '0;
             valid = 1'b0;
             for (int slot = 0; slot < 32; slot++) begin
-                shot = shot | ({64{select[slot]}} & slot_shot[slot]);
+                edges = edges | ({EDGE_BITS{select[slot]}} & slot_edges[slot]);
                 turn = turn | ({3{select[slot]}} & slot_turn[slot]);
                 valid = valid | (select[slot] & slot_valid[slot]);
             end
@@ -71,11 +79,11 @@ module sce_window #(
         always_ff @(posedge core_clk) begin
             if (read_enable) begin
                 read_live[lane] <= read_wanted[lane] && valid && turn == read_count[lane][7:5];
-                read_x[lane] <= shot[63:48];
-                read_y[lane] <= shot[47:32];
-                read_width[lane] <= shot[31:20];
-                read_height[lane] <= shot[19:8];
-                read_dose[lane] <= shot[7:0];
+                read_x0[lane] <= {1'b0, edges[73:58]};
+                read_x1[lane] <= edges[57:41];
+                read_y0[lane] <= {1'b0, edges[40:25]};
+                read_y1[lane] <= edges[24:8];
+                read_dose[lane] <= edges[7:0];
             end
         end
     end
