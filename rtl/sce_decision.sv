@@ -160,6 +160,7 @@ module sce_decision (
     logic               add_current;
     logic               add_previous;
     logic [2:0]         next_index;
+    logic [2:0]         clip_index;
 
     assign below = shortfall > 0;
     assign above = excess > 0 && threshold_high != 24'sh7FFFFF;
@@ -203,8 +204,6 @@ module sce_decision (
     end
 
     // The clipper takes the menu entry one-hot, to keep a decoder off its first stage.
-    logic [2:0] clip_index;
-
     always_ff @(posedge core_clk) begin
         if (total_valid) begin
             clip_index <= next_index;
