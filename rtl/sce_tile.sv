@@ -1,6 +1,6 @@
 // Shape-correction tile: window, configuration, N_EVAL evaluator lanes, accumulate, decision and clipper.
 module sce_tile #(
-    parameter int N_EVAL = 2
+    parameter int N_EVAL = 1
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
