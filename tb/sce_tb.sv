@@ -13,6 +13,9 @@ module sce_tb;
   localparam int FIRST_READY_LIMIT = 64;
   localparam int IDLE_CYCLES = 4000;
 
+  // The limits case gives 706 words, so a stall this long fills the 512-word output ring
+  localparam int RING_FILL_CYCLES = 3000;
+
   // Clocks and resets
   realtime core_period = 1.0;
   realtime fabric_period = 2.0;
@@ -252,6 +255,8 @@ module sce_tb;
     run_case("review", READY_RANDOM, 35, 0, 20);
     restart();
     run_case("review", READY_PERIODIC, 0, 4, 0);
+    restart();
+    run_case("limits", READY_LOW_THEN_RANDOM, 50, RING_FILL_CYCLES, 0);
   endtask
 
   // Waits for a beat to enter the ingress FIFO. For a core reset alone the
