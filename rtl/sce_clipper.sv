@@ -1,9 +1,8 @@
-// Candidate clipper: the menu rectangle centred on the point, trimmed by every neighbour at once.
-// During the base pass each lane stores, per position of the neighbourhood, the neighbour's side of
-// the point and the distances from the point to its facing edges. A side's bound is the nearest
-// neighbour on that side that overlaps the rectangle in the other axis, if it is nearer than the
-// rectangle's own edge. C1 tests y overlap, C2 to C4 find the nearest distances two digits at a time,
-// and C5 forms the edges. Only one candidate is in flight, so C1's entry registers hold until then.
+// Candidate clipper: the menu rectangle centred on the point, trimmed by every in-range neighbour at
+// once. During the base pass the lanes store each neighbour's side of the point and its distances,
+// by position. A side's bound is the nearest neighbour on that side that overlaps the rectangle in
+// the other axis, where it is nearer than the rectangle's own edge. C1 tests y overlap, C2 to C4
+// take the nearest distances two radix-4 digits a cycle, and C5 forms the edges.
 module sce_clipper #(
     parameter int N_EVAL = 2
 ) (
@@ -145,6 +144,7 @@ module sce_clipper #(
         end
     end
 
+    // Only one candidate is in flight, so these registers hold until its edges leave.
     logic                 valid_c1;
     logic [POSITIONS-1:0] overlap_y_c1;
     logic [11:0]          reach_left_c1;
