@@ -2,7 +2,8 @@
 // once. During the base pass the lanes store each neighbour's side of the point and its distances,
 // by position. A side's bound is the nearest neighbour on that side that overlaps the rectangle in
 // the other axis, where it is nearer than the rectangle's own edge. C1 tests y overlap, C2 to C4
-// take the nearest distances two radix-4 digits a cycle, and C5 forms the edges.
+// take the nearest distances two radix-4 digits a cycle, and C5 forms the edges and, for lane 0's
+// E1 stage, their differences from the point.
 module sce_clipper #(
     parameter int N_EVAL = 2
 ) (
@@ -31,7 +32,8 @@ module sce_clipper #(
     output logic [15:0]                    candidate_x1,
     output logic [15:0]                    candidate_y0,
     output logic [15:0]                    candidate_y1,
-    output logic [7:0]                     candidate_dose
+    output logic [7:0]                     candidate_dose,
+    output logic [3:0][17:0]               candidate_difference
 );
 
     localparam int SIDE_LEFT = 0;
@@ -117,19 +119,26 @@ module sce_clipper #(
     // C1 menu entry and overlap in y
     // A neighbour below the point overlaps in y when its top is within reach below, one above when
     // its bottom is within reach above, and one that spans the point always does.
-    logic [15:0]           select_entry;
     logic [ENTRY_BITS-1:0] entry;
     logic [11:0]           entry_reach_below;
     logic [11:0]           entry_reach_above;
     logic [POSITIONS-1:0]  overlap_y;
 
+    // Both banks are read with the entry, and the job's kind picks one last, which keeps the
+    // kind's fanout off the head of this stage.
+    logic [ENTRY_BITS-1:0] serif_entry;
+    logic [ENTRY_BITS-1:0] assist_entry;
+
     always_comb begin
-        select_entry = assist ? {entry_select, 8'd0} : {8'd0, entry_select};
-        entry = '0;
-        for (int k = 0; k < 16; k++) begin
-            entry = entry | ({ENTRY_BITS{select_entry[k]}} & menu[k]);
+        serif_entry = '0;
+        assist_entry = '0;
+        for (int k = 0; k < 8; k++) begin
+            serif_entry = serif_entry | ({ENTRY_BITS{entry_select[k]}} & menu[k]);
+            assist_entry = assist_entry | ({ENTRY_BITS{entry_select[k]}} & menu[k + 8]);
         end
     end
+
+    assign entry = assist ? assist_entry : serif_entry;
 
     assign entry_reach_below = {1'b0, entry[30:20]};
     assign entry_reach_above = entry[19:8];
@@ -242,11 +251,17 @@ module sce_clipper #(
         end
     end
 
-    // The rectangle's own edges, clamped
-    logic [15:0] left_seed;
-    logic [15:0] right_seed;
-    logic [15:0] below_seed;
-    logic [15:0] above_seed;
+    // The rectangle's own edges, clamped, and their differences from the point
+    logic [15:0]        left_seed;
+    logic [15:0]        right_seed;
+    logic [15:0]        below_seed;
+    logic [15:0]        above_seed;
+    logic signed [17:0] left_seed_difference;
+    logic signed [17:0] right_seed_difference;
+    logic signed [17:0] below_seed_difference;
+    logic signed [17:0] above_seed_difference;
+    logic signed [17:0] beyond_x;
+    logic signed [17:0] beyond_y;
 
     always_ff @(posedge core_clk) begin
         if (valid_c1) begin
@@ -257,6 +272,18 @@ module sce_clipper #(
         end
     end
 
+    // Beyond is how far the point lies past 65,535, where a neighbour's far edge gets clamped.
+    always_ff @(posedge core_clk) begin
+        if (valid_digits[1]) begin
+            left_seed_difference <= $signed({1'b0, point_x}) - $signed({2'b0, left_seed});
+            right_seed_difference <= $signed({1'b0, point_x}) - $signed({2'b0, right_seed});
+            below_seed_difference <= $signed({1'b0, point_y}) - $signed({2'b0, below_seed});
+            above_seed_difference <= $signed({1'b0, point_y}) - $signed({2'b0, above_seed});
+            beyond_x <= $signed({1'b0, point_x}) - 18'sd65535;
+            beyond_y <= $signed({1'b0, point_y}) - 18'sd65535;
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (core_rst_n && start) begin
             assert (!valid_c1 && valid_digits[3:1] == '0) else $error("clip started while another is in flight");
@@ -264,16 +291,34 @@ module sce_clipper #(
     end
 
     // C5 edges, clamped to 0..65,535
-    // A neighbour bounds a side only when it is nearer than the rectangle's own edge.
-    logic [11:0] left_near;
-    logic [11:0] right_near;
-    logic [11:0] below_near;
-    logic [11:0] above_near;
+    // A neighbour bounds a side only when it is nearer than the rectangle's own edge. A bound on
+    // the left or below is a neighbour's far edge, which is clamped only where the point lies
+    // beyond 65,535, and one on the right or above is a near edge, which never needs it.
+    logic [11:0]        left_near;
+    logic [11:0]        right_near;
+    logic [11:0]        below_near;
+    logic [11:0]        above_near;
+    logic               bounded_left;
+    logic               bounded_right;
+    logic               bounded_below;
+    logic               bounded_above;
+    logic signed [17:0] left_distance;
+    logic signed [17:0] right_distance;
+    logic signed [17:0] below_distance;
+    logic signed [17:0] above_distance;
 
     assign left_near = nearest[3][SIDE_LEFT];
     assign right_near = nearest[3][SIDE_RIGHT];
     assign below_near = nearest[3][SIDE_BELOW];
     assign above_near = nearest[3][SIDE_ABOVE];
+    assign bounded_left = left_near < reach_left_c1;
+    assign bounded_right = right_near < reach_right_c1;
+    assign bounded_below = below_near < reach_below_c1;
+    assign bounded_above = above_near < reach_above_c1;
+    assign left_distance = $signed({6'b0, left_near});
+    assign right_distance = $signed({6'b0, right_near});
+    assign below_distance = $signed({6'b0, below_near});
+    assign above_distance = $signed({6'b0, above_near});
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -285,11 +330,36 @@ module sce_clipper #(
 
     always_ff @(posedge core_clk) begin
         if (valid_digits[3]) begin
-            candidate_x0 <= (left_near < reach_left_c1) ? clamp_edge(19'(point_x) - 19'(left_near)) : left_seed;
-            candidate_x1 <= (right_near < reach_right_c1) ? clamp_edge(19'(point_x) + 19'(right_near)) : right_seed;
-            candidate_y0 <= (below_near < reach_below_c1) ? clamp_edge(19'(point_y) - 19'(below_near)) : below_seed;
-            candidate_y1 <= (above_near < reach_above_c1) ? clamp_edge(19'(point_y) + 19'(above_near)) : above_seed;
+            candidate_x0 <= bounded_left ? clamp_edge(19'(point_x) - 19'(left_near)) : left_seed;
+            candidate_x1 <= bounded_right ? clamp_edge(19'(point_x) + 19'(right_near)) : right_seed;
+            candidate_y0 <= bounded_below ? clamp_edge(19'(point_y) - 19'(below_near)) : below_seed;
+            candidate_y1 <= bounded_above ? clamp_edge(19'(point_y) + 19'(above_near)) : above_seed;
             candidate_dose <= dose_c1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (valid_digits[3]) begin
+            if (bounded_left) begin
+                candidate_difference[0] <= (beyond_x > left_distance) ? beyond_x : left_distance;
+            end else begin
+                candidate_difference[0] <= left_seed_difference;
+            end
+            if (bounded_right) begin
+                candidate_difference[1] <= -right_distance;
+            end else begin
+                candidate_difference[1] <= right_seed_difference;
+            end
+            if (bounded_below) begin
+                candidate_difference[2] <= (beyond_y > below_distance) ? beyond_y : below_distance;
+            end else begin
+                candidate_difference[2] <= below_seed_difference;
+            end
+            if (bounded_above) begin
+                candidate_difference[3] <= -above_distance;
+            end else begin
+                candidate_difference[3] <= above_seed_difference;
+            end
         end
     end
 

@@ -15,6 +15,8 @@ module sce_evaluator (
     input  logic [16:0]        in_y0,
     input  logic [16:0]        in_y1,
     input  logic [7:0]         in_dose,
+    input  logic               in_given,
+    input  logic [3:0][17:0]   in_difference,
     input  logic [16:0]        point_x,
     input  logic [16:0]        point_y,
 
@@ -50,6 +52,8 @@ module sce_evaluator (
     localparam int TAG_BASE = 2;
 
     // E1 edge differences
+    // The clipped candidate arrives on lane 0 with its differences already formed, so its select
+    // sits after the subtracters.
     logic                valid_e1;
     logic                live_e1;
     logic                neighbour_e1;
@@ -77,10 +81,10 @@ module sce_evaluator (
 
     always_ff @(posedge core_clk) begin
         if (in_valid && in_live) begin
-            difference[0] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x0});
-            difference[1] <= $signed({1'b0, point_x}) - $signed({1'b0, in_x1});
-            difference[2] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y0});
-            difference[3] <= $signed({1'b0, point_y}) - $signed({1'b0, in_y1});
+            difference[0] <= in_given ? $signed(in_difference[0]) : $signed({1'b0, point_x}) - $signed({1'b0, in_x0});
+            difference[1] <= in_given ? $signed(in_difference[1]) : $signed({1'b0, point_x}) - $signed({1'b0, in_x1});
+            difference[2] <= in_given ? $signed(in_difference[2]) : $signed({1'b0, point_y}) - $signed({1'b0, in_y0});
+            difference[3] <= in_given ? $signed(in_difference[3]) : $signed({1'b0, point_y}) - $signed({1'b0, in_y1});
             dose_e1 <= in_dose;
         end
     end

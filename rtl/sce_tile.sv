@@ -174,6 +174,7 @@ module sce_tile #(
     logic [15:0] candidate_y0;
     logic [15:0] candidate_y1;
     logic [7:0]  candidate_dose;
+    logic [3:0][17:0] candidate_difference;
 
     logic [N_EVAL-1:0]       neighbour_valid;
     logic [N_EVAL-1:0]       neighbour_live;
@@ -206,7 +207,8 @@ module sce_tile #(
         .candidate_x1         (candidate_x1),
         .candidate_y0         (candidate_y0),
         .candidate_y1         (candidate_y1),
-        .candidate_dose       (candidate_dose)
+        .candidate_dose       (candidate_dose),
+        .candidate_difference (candidate_difference)
     );
 
     // Evaluator lanes
@@ -242,31 +244,25 @@ module sce_tile #(
         logic        in_live;
         logic [2:0]  in_tag;
         logic [4:0]  in_position;
-        logic [16:0] in_x0;
-        logic [16:0] in_x1;
-        logic [16:0] in_y0;
-        logic [16:0] in_y1;
-        logic [7:0]  in_dose;
+        logic [7:0]       in_dose;
+        logic             in_given;
+        logic [3:0][17:0] in_difference;
 
         if (lane == 0) begin : g_candidate
             assign in_valid = lane_valid || candidate_valid;
             assign in_live = candidate_valid || read_live[0];
             assign in_tag = candidate_valid ? 3'b011 : lane_tag;
             assign in_position = lane_position;
-            assign in_x0 = candidate_valid ? {1'b0, candidate_x0} : read_x0[0];
-            assign in_x1 = candidate_valid ? {1'b0, candidate_x1} : read_x1[0];
-            assign in_y0 = candidate_valid ? {1'b0, candidate_y0} : read_y0[0];
-            assign in_y1 = candidate_valid ? {1'b0, candidate_y1} : read_y1[0];
+            assign in_given = candidate_valid;
+            assign in_difference = candidate_difference;
             assign in_dose = candidate_valid ? candidate_dose : read_dose[0];
         end else begin : g_window
             assign in_valid = lane_valid;
             assign in_live = read_live[lane];
             assign in_tag = lane_tag;
             assign in_position = lane_position + 5'(lane);
-            assign in_x0 = read_x0[lane];
-            assign in_x1 = read_x1[lane];
-            assign in_y0 = read_y0[lane];
-            assign in_y1 = read_y1[lane];
+            assign in_given = 1'b0;
+            assign in_difference = '0;
             assign in_dose = read_dose[lane];
         end
 
@@ -277,11 +273,13 @@ module sce_tile #(
             .in_live       (in_live),
             .in_tag        (in_tag),
             .in_position   (in_position),
-            .in_x0         (in_x0),
-            .in_x1         (in_x1),
-            .in_y0         (in_y0),
-            .in_y1         (in_y1),
+            .in_x0         (read_x0[lane]),
+            .in_x1         (read_x1[lane]),
+            .in_y0         (read_y0[lane]),
+            .in_y1         (read_y1[lane]),
             .in_dose       (in_dose),
+            .in_given      (in_given),
+            .in_difference (in_difference),
             .point_x       (point_x),
             .point_y       (point_y),
             .table_segment (table_segment[lane]),
