@@ -13,3 +13,5 @@ tile_run3,sce_tile,place,-3.9,-5.9,18.2,,,5884,39545,e43756f
 tile_run4,sce_tile,place,-2.8,-4.9,18.2,,,5833,38813,e43756f
 tile_run5,sce_tile,place,-7.3,-17.0,18.4,0,,5661,36954,01c6ce7
 tile_run5_groute,sce_tile,groute,-49.2,-2089.5,,0,,5661,36954,01c6ce7
+tile_n1_place,sce_tile,place,4.3,0.0,18.2,,,4821,28525,800574b
+top_spine_registers_place,sce,place,42.0,0.0,36.6,,,,17931,2c9956c
