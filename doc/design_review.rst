@@ -5,8 +5,7 @@ Design review
 The plan was read by reviewers who had only the requirements and the plan,
 and who worked concrete cases through it. Every finding below was fixed in
 the plan, or accepted with the reason given. The last column names the test
-or run that covers the finding. Its state is in the README's table of
-results.
+or run that covers the finding and its state.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +20,7 @@ results.
      - serious
      - the root gate closes in reset, so the tiles' synchronous-reset flops see no edge and a tile returns a stale tag after a reset
      - gate enable held on in reset and one cycle after; minimum reset length derived from it
-     - four-state reset simulation; bench run ``reset_core``
+     - bench runs ``reset_core`` (passes); the four-state reset simulation is not yet a script of the project
    * - R2 one-domain reset corrupts the FIFOs
      - serious
      - a fabric reset alone jumps the Gray pointer and the core reads 13 stale entries; a core reset alone leaves ``tready`` high into a reset parser
@@ -41,7 +40,7 @@ results.
      - serious
      - slots outside the neighbourhood hold other shots depending on backpressure, so clipping differs from run to run
      - slots keep their count, jobs carry first and last, only in-range slots count
-     - bench runs ``limits`` and ``backpressure`` (two tready patterns, one frame)
+     - bench runs ``errors`` (case ``edges``) and ``backpressure`` (case ``review`` under two tready patterns), both pass
    * - R6 small frames miss the rate
      - serious
      - a drain at every frame change gives 31 cycles a corner for one-shot frames
@@ -56,22 +55,22 @@ results.
      - minor
      - background SRAM A's pins face the back of SRAM B
      - SRAM A is MY, B is R0, facing across a channel; a pin channel east of the shot stack
-     - floorplan check in CI; global-route overflow
+     - floorplan as placed (MY and R0 facing across a channel); global route of the top without overflow; the CI floorplan check covers only the tile so far
    * - R9 insertion margin
      - minor
      - 280 + 280 ps is 588 ps with the derate, against 595 ps
      - 270 ps at the top, 260 ps in the tile
-     - insertion script, both levels and flat
+     - insertion script, both levels and flat; not run yet, no clock tree
    * - R10 typical-only SRAM view
      - minor
      - the SS read is nearer 316 ps than 240 ps
      - read data registered beside the macro, paths designed for a 330 ps read
-     - SRAM paths reported with a 330 ps read
+     - placement reports of the top give SRAM slack with a 330 ps read beside the view's (estimate)
    * - R11 idle power and SLVT
      - minor
      - SLVT leakage alone can approach the idle limit
      - SLVT kept off flops and clocks, swapped back by slack; leakage reported by threshold
-     - power runs ``workload`` and ``idle``
+     - power runs ``workload`` and ``idle``; not run yet
    * - R12 half of each shot bank unused
      - minor
      - at most 128 shots fit a 256-job frame
@@ -81,7 +80,7 @@ results.
      - serious
      - a corner at x = 65,500 and a neighbour at x = 0 to 200 wrap to 18 nm and 118 nm in 16 bits and add false intensity
      - 18-bit differences clamped to the table range
-     - bench run ``limits`` (case ``review``); model self-test
+     - bench run ``errors`` (case ``review``) and the model's self-test, both pass
    * - R14 fabric reset alone leaves the core
      - serious
      - the parser appends a new frame's shots to a half-received frame, and egress resumes an older frame
@@ -101,9 +100,9 @@ results.
      - serious
      - four decisions allow only three candidates, so a corner that needs the fourth stays uncorrected
      - the base decision plus four candidate re-evaluations, five decisions in all
-     - bench run ``limits`` (case ``review``)
+     - bench run ``errors`` (case ``review``), passes
    * - R18 running count wraps
      - serious
      - with a 16-bit count, first = 65,530 and last = 20, plain range tests select no slot and the base total is 0
      - one 8-bit count width, every comparison a signed modular difference
-     - bench run ``limits`` (case ``edges``)
+     - bench run ``errors`` (case ``edges``, counts 250 to 20), passes
