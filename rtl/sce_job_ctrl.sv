@@ -1,8 +1,7 @@
 // Job control: takes jobs off the dispatch bus into the queue slot, runs one job at a time and
-// returns its result. A job starts by reading its own shot to form the point, then issues the base
-// pass over counts i - 12 to i + 11, N_EVAL a cycle, and wants only those within the frame. The
-// decision unit runs the candidate iterations and reports the end of the job, and the result
-// leaves in three beats.
+// returns its result in three beats. A job first reads its own shot to form the point, then issues
+// the base pass over counts i - 12 to i + 11, N_EVAL a cycle, wanting only those within its frame.
+// The decision unit runs the candidate iterations and reports the end of the job.
 module sce_job_ctrl #(
     parameter int N_EVAL = 2
 ) (

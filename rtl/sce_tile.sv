@@ -1,4 +1,4 @@
-// Shape-correction tile: window, configuration, N_EVAL evaluator lanes, accumulate, decision and clipper.
+// Shape-correction tile: window, configuration, evaluator lanes, accumulate, decision and clipper
 module sce_tile #(
     parameter int N_EVAL = 1
 ) (
@@ -166,15 +166,15 @@ module sce_tile #(
     );
 
     // Clipper
-    logic        clip_start;
-    logic [7:0]  clip_entry;
-    logic        candidate_valid;
-    logic [15:0] candidate_x0;
-    logic [15:0] candidate_x1;
-    logic [15:0] candidate_y0;
-    logic [15:0] candidate_y1;
-    logic [7:0]  candidate_dose;
-    logic [3:0][17:0] candidate_difference;
+    logic                    clip_start;
+    logic [7:0]              clip_entry;
+    logic                    candidate_valid;
+    logic [15:0]             candidate_x0;
+    logic [15:0]             candidate_x1;
+    logic [15:0]             candidate_y0;
+    logic [15:0]             candidate_y1;
+    logic [7:0]              candidate_dose;
+    logic [3:0][17:0]        candidate_difference;
 
     logic [N_EVAL-1:0]       neighbour_valid;
     logic [N_EVAL-1:0]       neighbour_live;
@@ -190,7 +190,7 @@ module sce_tile #(
         .core_rst_n           (core_rst_n),
         .config_valid         (config_valid),
         .config_address       (config_address),
-        .config_data          (config_data[31:0]),
+        .config_data          (config_data),
         .neighbour_valid      (neighbour_valid),
         .neighbour_live       (neighbour_live),
         .neighbour_position   (neighbour_position),
@@ -240,10 +240,10 @@ module sce_tile #(
     );
 
     for (genvar lane = 0; lane < N_EVAL; lane++) begin : g_lane
-        logic        in_valid;
-        logic        in_live;
-        logic [2:0]  in_tag;
-        logic [4:0]  in_position;
+        logic             in_valid;
+        logic             in_live;
+        logic [2:0]       in_tag;
+        logic [4:0]       in_position;
         logic [7:0]       in_dose;
         logic             in_given;
         logic [3:0][17:0] in_difference;
@@ -267,36 +267,36 @@ module sce_tile #(
         end
 
         sce_evaluator u_evaluator (
-            .core_clk      (core_clk),
-            .core_rst_n    (core_rst_n),
-            .in_valid      (in_valid),
-            .in_live       (in_live),
-            .in_tag        (in_tag),
-            .in_position   (in_position),
-            .in_x0         (read_x0[lane]),
-            .in_x1         (read_x1[lane]),
-            .in_y0         (read_y0[lane]),
-            .in_y1         (read_y1[lane]),
-            .in_dose       (in_dose),
-            .in_given      (in_given),
-            .in_difference (in_difference),
-            .point_x       (point_x),
-            .point_y       (point_y),
-            .table_segment (table_segment[lane]),
-            .table_base    (table_base[lane]),
-            .table_slope   (table_slope[lane]),
+            .core_clk             (core_clk),
+            .core_rst_n           (core_rst_n),
+            .in_valid             (in_valid),
+            .in_live              (in_live),
+            .in_tag               (in_tag),
+            .in_position          (in_position),
+            .in_x0                (read_x0[lane]),
+            .in_x1                (read_x1[lane]),
+            .in_y0                (read_y0[lane]),
+            .in_y1                (read_y1[lane]),
+            .in_dose              (in_dose),
+            .in_given             (in_given),
+            .in_difference        (in_difference),
+            .point_x              (point_x),
+            .point_y              (point_y),
+            .table_segment        (table_segment[lane]),
+            .table_base           (table_base[lane]),
+            .table_slope          (table_slope[lane]),
             .neighbour_valid      (neighbour_valid[lane]),
             .neighbour_live       (neighbour_live[lane]),
             .neighbour_position   (neighbour_position[lane]),
             .neighbour_side       (neighbour_side[lane]),
             .neighbour_distance_x (neighbour_distance_x[lane]),
             .neighbour_distance_y (neighbour_distance_y[lane]),
-            .out_valid     (lane_out_valid[lane]),
-            .out_live      (lane_out_live[lane]),
-            .out_tag       (lane_out_tag[lane]),
-            .out_sum       (lane_out_sum[lane]),
-            .out_carry     (lane_out_carry[lane]),
-            .out_round     (lane_out_round[lane])
+            .out_valid            (lane_out_valid[lane]),
+            .out_live             (lane_out_live[lane]),
+            .out_tag              (lane_out_tag[lane]),
+            .out_sum              (lane_out_sum[lane]),
+            .out_carry            (lane_out_carry[lane]),
+            .out_round            (lane_out_round[lane])
         );
     end
 
@@ -308,42 +308,42 @@ module sce_tile #(
     sce_accumulate #(
         .N_EVAL (N_EVAL)
     ) u_accumulate (
-        .core_clk       (core_clk),
-        .core_rst_n     (core_rst_n),
-        .lane_valid     (lane_out_valid),
-        .lane_tag       (lane_out_tag[0]),
-        .lane_live      (lane_out_live),
-        .lane_sum       (lane_out_sum),
-        .lane_carry     (lane_out_carry),
-        .lane_round     (lane_out_round),
-        .pass_valid     (pass_valid),
-        .pass_base      (pass_base),
-        .pass_total     (pass_total)
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .lane_valid (lane_out_valid),
+        .lane_tag   (lane_out_tag[0]),
+        .lane_live  (lane_out_live),
+        .lane_sum   (lane_out_sum),
+        .lane_carry (lane_out_carry),
+        .lane_round (lane_out_round),
+        .pass_valid (pass_valid),
+        .pass_base  (pass_base),
+        .pass_total (pass_total)
     );
 
     sce_decision u_decision (
-        .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
-        .config_valid    (config_valid),
-        .config_address  (config_address),
-        .config_data     (config_data[23:0]),
-        .job_start       (job_start),
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
+        .config_valid     (config_valid),
+        .config_address   (config_address),
+        .config_data      (config_data[23:0]),
+        .job_start        (job_start),
         .pass_valid       (pass_valid),
         .pass_base        (pass_base),
         .pass_total       (pass_total),
         .background       (background),
         .background_valid (background_valid),
-        .candidate_valid (candidate_valid),
-        .candidate_x0    (candidate_x0),
-        .candidate_x1    (candidate_x1),
-        .candidate_y0    (candidate_y0),
-        .candidate_y1    (candidate_y1),
-        .candidate_dose  (candidate_dose),
-        .clip_start      (clip_start),
-        .clip_entry      (clip_entry),
-        .job_done        (job_done),
-        .job_added       (job_added),
-        .job_shot        (job_shot)
+        .candidate_valid  (candidate_valid),
+        .candidate_x0     (candidate_x0),
+        .candidate_x1     (candidate_x1),
+        .candidate_y0     (candidate_y0),
+        .candidate_y1     (candidate_y1),
+        .candidate_dose   (candidate_dose),
+        .clip_start       (clip_start),
+        .clip_entry       (clip_entry),
+        .job_done         (job_done),
+        .job_added        (job_added),
+        .job_shot         (job_shot)
     );
 
 endmodule
