@@ -187,27 +187,21 @@ module sce_ctrl_points (
     end
 
     // a * 256 + (b - a) * f in carry-save form
-    // One row per fraction bit with the delta's sign bit inverted, a constant row that takes back
-    // 2^32 - 2^24 for it, and the start value reduce to two words, so the single carry-propagate
-    // addition is left to the next stage. Modulo 2^33 the result is exact.
-    logic [9:0][32:0] term;
+    // The eight partial products and the start value reduce to two words, so the single
+    // carry-propagate addition is left to the next stage. Modulo 2^33 the result is exact.
+    logic [8:0][32:0] term;
     logic [32:0]      term_sum;
     logic [32:0]      term_carry;
 
     always_comb begin
-        term = '0;
-        for (int row = 0; row < 8; row++) begin
-            for (int column = 0; column < 24; column++) begin
-                term[row][row + column] = delta_i1[column] & fraction_i1[row];
-            end
-            term[row][row + 24] = ~(delta_i1[24] & fraction_i1[row]);
+        for (int k = 0; k < 8; k++) begin
+            term[k] = fraction_i1[k] ? 33'(33'(delta_i1) << k) : '0;
         end
-        term[8] = 33'h1_0100_0000;
-        term[9] = {1'b0, start_i1, 8'd0};
+        term[8] = {1'b0, start_i1, 8'd0};
     end
 
     sce_carry_save #(
-        .OPERANDS (10),
+        .OPERANDS (9),
         .WIDTH    (33)
     ) u_terms (
         .operand (term),

@@ -253,27 +253,18 @@ module sce_evaluator (
     end
 
     // E6a product of the profiles in carry-save form
-    // Baugh-Wooley rows: each row holds its fourteen partial-product bits, the ones that carry a
-    // sign bit inverted, and the constant row adds 2^14 and 2^27, which is the signed product
-    // modulo 2^28 with no sign extension in the rows.
+    // The signed 14 x 14 product is the sum of fourteen shifted copies of fx, the last one
+    // negated as its complement plus one, all taken modulo 2^28.
     logic [14:0][27:0] product_term;
     logic [27:0]       product_sum;
     logic [27:0]       product_carry;
 
     always_comb begin
-        product_term = '0;
-        for (int row = 0; row < 13; row++) begin
-            for (int column = 0; column < 13; column++) begin
-                product_term[row][row + column] = profile_x_e5[column] & profile_y_e5[row];
-            end
-            product_term[row][row + 13] = ~(profile_x_e5[13] & profile_y_e5[row]);
+        for (int k = 0; k < 13; k++) begin
+            product_term[k] = profile_y_e5[k] ? 28'(28'(profile_x_e5) << k) : '0;
         end
-        for (int column = 0; column < 13; column++) begin
-            product_term[13][column + 13] = ~(profile_x_e5[column] & profile_y_e5[13]);
-        end
-        product_term[13][26] = profile_x_e5[13] & profile_y_e5[13];
-        product_term[14][14] = 1'b1;
-        product_term[14][27] = 1'b1;
+        product_term[13] = profile_y_e5[13] ? 28'(~28'(profile_x_e5) << 13) : '0;
+        product_term[14] = profile_y_e5[13] ? 28'(1 << 13) : '0;
     end
 
     sce_carry_save #(
@@ -350,25 +341,19 @@ module sce_evaluator (
     // E7 dose scaling in carry-save form
     // r = (q * dose) >>> 8 leaves as the top 18 bits of both words modulo 2^26 and the carry out
     // of their low bytes. Their sum modulo 2^18 is r, and the accumulate adds them for every lane.
-    // The rows invert q's sign bit, and the constant row takes back 2^23 - 2^15 for it.
-    logic [8:0][25:0] dose_term;
+    logic [7:0][25:0] dose_term;
     logic [25:0]      dosed_sum;
     logic [25:0]      dosed_carry;
     logic             low_carry;
 
     always_comb begin
-        dose_term = '0;
-        for (int row = 0; row < 8; row++) begin
-            for (int column = 0; column < 15; column++) begin
-                dose_term[row][row + column] = product_e6b[column] & dose_e6b[row];
-            end
-            dose_term[row][row + 15] = ~(product_e6b[15] & dose_e6b[row]);
+        for (int k = 0; k < 8; k++) begin
+            dose_term[k] = dose_e6b[k] ? 26'(26'(product_e6b) << k) : '0;
         end
-        dose_term[8] = 26'h380_8000;
     end
 
     sce_carry_save #(
-        .OPERANDS (9),
+        .OPERANDS (8),
         .WIDTH    (26)
     ) u_dose (
         .operand (dose_term),
