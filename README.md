@@ -29,12 +29,12 @@ the full `signoff run` are not done yet.
 | --- | --- | --- | --- |
 | throughput, workload | at most 16.0 core cycles a corner | 10.10 (`N_EVAL` = 1), 8.81 at `N_EVAL` = 2 | bench `workload`, commit 800574b |
 | bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word | `signoff run --only lock,design,bench` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 23 of 30, control met | `signoff run --only mutants`, see signoff/pending |
-| mutants, tile draw | as above | met | `signoff run --only mutants` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 24 of 30 (open, see signoff/pending), 20 of 20 in control | `signoff run --only mutants` in CI |
+| mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run --only mutants` in CI |
 | tile size | about 26,000 cells | 28,508 cells at `N_EVAL` = 1 | `make synth-tile`, commit 800574b |
 | top size | about 16,000 cells | 16,201 cells | trial synthesis, commit 36f422e |
 | tile placed slow-corner WNS | within 50 ps of 1.0 GHz | +4.3 ps, 28,525 cells, 58.1% | `make place-tile`, commit 800574b |
-| top placed slow-corner WNS | within 50 ps of 1.0 GHz | -185.7 ps before the RTL's spine registers (estimate) | runs/sce_floorplan.rst |
+| top placed slow-corner WNS | within 50 ps of 1.0 GHz | +42.0 ps, ideal clocks, tiles by their placed views (estimate) | `make place-top`, commit 2c9956c |
 | tile utilization | 58% | 58.1% | `make place-tile` |
 | channels between tiles | at most 12 um | 9.936 um | `make floorplan-top` |
 | flops behind clock gates | at least 95% | 99.3% tile, 89.3% top own, about 97% over the engine (synthesis) | synthesis reports |
