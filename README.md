@@ -47,6 +47,25 @@ first full-size placements because the tile first synthesized to 37,000 to
 is recomputed from the synthesized area in every run. Figures that rest on
 the typical-only SRAM views, and all top-level timing so far, are estimates.
 
+## Open items
+
+* Clock trees, hold repair, routing, fill, GDS, scan stitching and the
+  full `signoff run` of both levels are not done. Top timing so far has
+  ideal clocks and no routing, so it is an estimate.
+* The top's mutant draw catches 24 of 30 against 26 (signoff/pending gives
+  the reason for each survivor).
+* The floorplan check fails on the top by its own rules, not by the
+  floorplan: it wants every pin on M4 (``core_clk`` is on M7 by design) and
+  one orientation per SRAM master (the background banks face each other, MY
+  and R0). CI runs it on the tile only.
+* The top's own flops are 89.3% behind clock gates. Over the engine the
+  share is about 97% from synthesis, but no script measures it yet.
+* The four-state reset simulation, the scan shift simulation, insertion and
+  skew, IR drop and the power ratios have no project script yet.
+* The output ring stands beside the middle of the spine instead of at the
+  east end, to keep the collector's ring-full path short. The plan records
+  the change and why.
+
 ## Layout of the repository
 
 | folder | contents |
