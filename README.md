@@ -55,7 +55,7 @@ the typical-only SRAM views, and all top-level timing so far, are estimates.
 * The top's mutant draw catches 24 of 30 against 26 (signoff/pending gives
   the reason for each survivor).
 * The floorplan check fails on the top by its own rules, not by the
-  floorplan: it wants every pin on M4 (``core_clk`` is on M7 by design) and
+  floorplan: it wants every pin on M4 (`core_clk` is on M7 by design) and
   one orientation per SRAM master (the background banks face each other, MY
   and R0). CI runs it on the tile only.
 * The top's own flops are 89.3% behind clock gates. Over the engine the
