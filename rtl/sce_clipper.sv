@@ -1,8 +1,8 @@
 // Candidate clipper: the menu rectangle centred on the point, trimmed by every in-range neighbour at
 // once. During the base pass the lanes store each neighbour's side of the point and its distances,
 // by position. A side's bound is the nearest neighbour on that side that overlaps the rectangle in
-// the other axis, where it is nearer than the rectangle's own edge. C1 tests y overlap, C2 to C4
-// take the nearest distances two radix-4 digits a cycle, and C5 forms the edges and, for lane 0's
+// the other axis, where it is nearer than the rectangle's own edge. C1 tests y overlap, C2 to C5
+// take the nearest distances one radix-8 digit a cycle, and C6 forms the edges and, for lane 0's
 // E1 stage, their differences from the point.
 module sce_clipper #(
     parameter int N_EVAL = 2
@@ -51,19 +51,24 @@ module sce_clipper #(
         return edge_value[15:0];
     endfunction
 
-    // One radix-4 digit of a minimum: the smallest digit among the active positions, and the
-    // positions that hold it. An empty set gives digit 3, so an unbounded side reads 4,095.
-    function automatic logic [25:0] nearest_digit(input logic [23:0] active, input logic [23:0][1:0] digit);
-        logic [2:0]  present;
-        logic [1:0]  smallest;
+    // One radix-8 digit of a minimum: the smallest digit among the active positions, and the
+    // positions that hold it. An empty set gives digit 7, so an unbounded side reads 4,095.
+    function automatic logic [26:0] nearest_digit(input logic [23:0] active, input logic [23:0][2:0] digit);
+        logic [6:0]  present;
+        logic [2:0]  smallest;
         logic [23:0] holding;
-        for (int value = 0; value < 3; value++) begin
+        for (int value = 0; value < 7; value++) begin
             present[value] = 1'b0;
             for (int position = 0; position < 24; position++) begin
-                present[value] = present[value] | (active[position] && digit[position] == 2'(value));
+                present[value] = present[value] | (active[position] && digit[position] == 3'(value));
             end
         end
-        smallest = present[0] ? 2'd0 : present[1] ? 2'd1 : present[2] ? 2'd2 : 2'd3;
+        smallest = 3'd7;
+        for (int value = 6; value >= 0; value--) begin
+            if (present[value]) begin
+                smallest = 3'(value);
+            end
+        end
         for (int position = 0; position < 24; position++) begin
             holding[position] = active[position] && digit[position] == smallest;
         end
@@ -182,14 +187,15 @@ module sce_clipper #(
     end
 
     // Bounding candidates per side
-    // Left and right neighbours need y overlap, and their x overlap is the distance test in C5.
+    // Left and right neighbours need y overlap, and their x overlap is the distance test in C6.
     // Below and above neighbours span the point in x, so only their own distance matters.
     logic [POSITIONS-1:0]      candidate_left;
     logic [POSITIONS-1:0]      candidate_right;
     logic [POSITIONS-1:0]      candidate_below;
     logic [POSITIONS-1:0]      candidate_above;
-    logic [5:0][23:0][1:0]     digit_x;
-    logic [5:0][23:0][1:0]     digit_y;
+    logic [3:0][23:0][2:0]     digit_x;
+    logic [3:0][23:0][2:0]     digit_y;
+
 
     always_comb begin
         for (int position = 0; position < POSITIONS; position++) begin
@@ -201,37 +207,45 @@ module sce_clipper #(
             candidate_right[position] = position_live[position] && side[SIDE_RIGHT] && overlap_y_c1[position];
             candidate_below[position] = position_live[position] && spans_x && side[SIDE_BELOW];
             candidate_above[position] = position_live[position] && spans_x && side[SIDE_ABOVE];
-            for (int digit = 0; digit < 6; digit++) begin
-                digit_x[digit][position] = position_distance_x[position][2 * digit +: 2];
-                digit_y[digit][position] = position_distance_y[position][2 * digit +: 2];
-            end
         end
     end
 
-    // C2 to C4 nearest distance per side, two digits a cycle from the top
-    logic [3:0]       valid_digits;
-    logic [3:0][23:0] active [4];
-    logic [3:0][11:0] nearest [4];
+    for (genvar digit = 0; digit < 4; digit++) begin : g_digit
+        for (genvar position = 0; position < POSITIONS; position++) begin : g_position
+            assign digit_x[digit][position] = position_distance_x[position][3 * digit +: 3];
+            assign digit_y[digit][position] = position_distance_y[position][3 * digit +: 3];
+        end
+    end
 
-    assign active[0] = {candidate_above, candidate_below, candidate_right, candidate_left};
-    assign nearest[0] = '0;
-    assign valid_digits[0] = valid_c1;
+    // C2 to C5 nearest distance per side, one digit a cycle from the top
+    logic             stage_valid [5];
+    logic [3:0][23:0] stage_active [5];
+    logic [3:0][11:0] stage_nearest [5];
+    logic             valid_digits [1:4];
+    logic [3:0][23:0] active [1:4];
+    logic [3:0][11:0] nearest [1:4];
 
-    for (genvar stage = 0; stage < 3; stage++) begin : g_stage
-        localparam int HIGH = 5 - 2 * stage;
+    assign stage_valid[0] = valid_c1;
+    assign stage_active[0] = {candidate_above, candidate_below, candidate_right, candidate_left};
+    assign stage_nearest[0] = '0;
+
+    for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+        localparam int DIGIT = 3 - stage;
         logic [3:0][23:0] active_next;
         logic [3:0][11:0] nearest_next;
 
-        always_comb begin
-            for (int side = 0; side < 4; side++) begin
-                logic [25:0] high_digit;
-                logic [25:0] low_digit;
-                high_digit = nearest_digit(active[stage][side], (side < 2) ? digit_x[HIGH] : digit_y[HIGH]);
-                low_digit = nearest_digit(high_digit[23:0], (side < 2) ? digit_x[HIGH - 1] : digit_y[HIGH - 1]);
-                active_next[side] = low_digit[23:0];
-                nearest_next[side] = nearest[stage][side];
-                nearest_next[side][2 * HIGH +: 2] = high_digit[25:24];
-                nearest_next[side][2 * HIGH - 2 +: 2] = low_digit[25:24];
+        for (genvar side = 0; side < 4; side++) begin : g_side
+            logic [26:0] found;
+
+            assign found = nearest_digit(stage_active[stage][side], (side < 2) ? digit_x[DIGIT] : digit_y[DIGIT]);
+            assign active_next[side] = found[23:0];
+
+            for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_bit
+                if (bit_index / 3 == DIGIT) begin : g_found
+                    assign nearest_next[side][bit_index] = found[24 + bit_index % 3];
+                end else begin : g_kept
+                    assign nearest_next[side][bit_index] = stage_nearest[stage][side][bit_index];
+                end
             end
         end
 
@@ -239,15 +253,21 @@ module sce_clipper #(
             if (!core_rst_n) begin
                 valid_digits[stage + 1] <= 1'b0;
             end else begin
-                valid_digits[stage + 1] <= valid_digits[stage];
+                valid_digits[stage + 1] <= stage_valid[stage];
             end
         end
 
         always_ff @(posedge core_clk) begin
-            if (valid_digits[stage]) begin
+            if (stage_valid[stage]) begin
                 active[stage + 1] <= active_next;
                 nearest[stage + 1] <= nearest_next;
             end
+        end
+
+        if (stage < 3) begin : g_next
+            assign stage_valid[stage + 1] = valid_digits[stage + 1];
+            assign stage_active[stage + 1] = active[stage + 1];
+            assign stage_nearest[stage + 1] = nearest[stage + 1];
         end
     end
 
@@ -286,11 +306,11 @@ module sce_clipper #(
 
     always_ff @(posedge core_clk) begin
         if (core_rst_n && start) begin
-            assert (!valid_c1 && valid_digits[3:1] == '0) else $error("clip started while another is in flight");
+            assert (!valid_c1 && !valid_digits[1] && !valid_digits[2] && !valid_digits[3] && !valid_digits[4]) else $error("clip started while another is in flight");
         end
     end
 
-    // C5 edges, clamped to 0..65,535
+    // C6 edges, clamped to 0..65,535
     // A neighbour bounds a side only when it is nearer than the rectangle's own edge. A bound on
     // the left or below is a neighbour's far edge, which is clamped only where the point lies
     // beyond 65,535, and one on the right or above is a near edge, which never needs it.
@@ -307,10 +327,10 @@ module sce_clipper #(
     logic signed [17:0] below_distance;
     logic signed [17:0] above_distance;
 
-    assign left_near = nearest[3][SIDE_LEFT];
-    assign right_near = nearest[3][SIDE_RIGHT];
-    assign below_near = nearest[3][SIDE_BELOW];
-    assign above_near = nearest[3][SIDE_ABOVE];
+    assign left_near = nearest[4][SIDE_LEFT];
+    assign right_near = nearest[4][SIDE_RIGHT];
+    assign below_near = nearest[4][SIDE_BELOW];
+    assign above_near = nearest[4][SIDE_ABOVE];
     assign bounded_left = left_near < reach_left_c1;
     assign bounded_right = right_near < reach_right_c1;
     assign bounded_below = below_near < reach_below_c1;
@@ -324,12 +344,12 @@ module sce_clipper #(
         if (!core_rst_n) begin
             candidate_valid <= 1'b0;
         end else begin
-            candidate_valid <= valid_digits[3];
+            candidate_valid <= valid_digits[4];
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (valid_digits[3]) begin
+        if (valid_digits[4]) begin
             candidate_x0 <= bounded_left ? clamp_edge(19'(point_x) - 19'(left_near)) : left_seed;
             candidate_x1 <= bounded_right ? clamp_edge(19'(point_x) + 19'(right_near)) : right_seed;
             candidate_y0 <= bounded_below ? clamp_edge(19'(point_y) - 19'(below_near)) : below_seed;
@@ -339,7 +359,7 @@ module sce_clipper #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (valid_digits[3]) begin
+        if (valid_digits[4]) begin
             if (bounded_left) begin
                 candidate_difference[0] <= (beyond_x > left_distance) ? beyond_x : left_distance;
             end else begin
