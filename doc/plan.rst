@@ -435,12 +435,15 @@ runs as follows:
    ``N_EVAL`` a cycle, through the evaluators. Out-of-range slots give zero.
    At ``N_EVAL = 2`` this takes 12 cycles plus 9 of pipeline.
 3. Each decision compares ``T`` with the thresholds.
-4. A new candidate is clipped (3 cycles), evaluated alone (9 cycles), and
-   judged (2 cycles): 14 cycles from one decision to the next, against the
-   limit of 20.
+4. A new candidate is clipped, evaluated alone through the same pipeline,
+   and judged. The clipper finds the nearest bound on each side one radix-8
+   digit a cycle, so that its comparison of all 32 slots fits the clock, and
+   one iteration takes 18 cycles against the limit of 20. An assertion in
+   the decision unit checks that limit on every job.
 
-At three decisions a job takes about 60 cycles, so the eight tiles retire a
-job about every 8 cycles against the required 16. The ingress, at 2.25 beats
+At one lane and three decisions a job takes about 80 cycles, so the eight
+tiles retire a job about every 10 cycles against the required 16 (the
+workload measures 10.1). The ingress, at 2.25 beats
 a job and 500 MHz, needs 4.5 core cycles a job and does not bind.
 
 ``N_EVAL`` (1 to 4) is the sizing parameter. Results do not depend on it,
