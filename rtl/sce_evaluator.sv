@@ -314,7 +314,16 @@ module sce_evaluator (
     logic signed [15:0]  product_e6b;
     logic [7:0]          dose_e6b;
 
-    assign product = 16'((product_sum_e6a + product_carry_e6a) >> 12);
+    // q is bits 27:12 of the sum. Both upper sums are formed while the low twelve bits resolve
+    // their carry, which then picks one.
+    logic        low_product_carry;
+    logic [15:0] upper_product;
+    logic [15:0] upper_product_plus_one;
+
+    assign low_product_carry = 1'(({1'b0, product_sum_e6a[11:0]} + {1'b0, product_carry_e6a[11:0]}) >> 12);
+    assign upper_product = product_sum_e6a[27:12] + product_carry_e6a[27:12];
+    assign upper_product_plus_one = product_sum_e6a[27:12] + product_carry_e6a[27:12] + 16'd1;
+    assign product = low_product_carry ? upper_product_plus_one : upper_product;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
