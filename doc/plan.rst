@@ -443,14 +443,14 @@ runs as follows:
 
 At one lane and three decisions a job takes about 80 cycles, so the eight
 tiles retire a job about every 10 cycles against the required 16 (the
-workload measures 10.1). The ingress, at 2.25 beats
+workload measures 10.5). The ingress, at 2.25 beats
 a job and 500 MHz, needs 4.5 core cycles a job and does not bind.
 
 ``N_EVAL`` (1 to 4) is the sizing parameter. Results do not depend on it,
 since the base total cannot saturate. It is set to 1, the value that brings
 the tile nearest the planned 26,000 cells (28,508 cells, against 37,081 at
 2). The base pass then takes 24 cycles instead of 12, and the workload runs
-at 10.1 core cycles a corner (8.8 at 2 lanes), inside the limit of 16.
+at 10.5 core cycles a corner (8.8 at 2 lanes), inside the limit of 16.
 
 Tile buses
 ----------

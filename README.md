@@ -27,8 +27,8 @@ the full `signoff run` are not done yet.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| throughput, workload | at most 16.0 core cycles a corner | 10.10 (`N_EVAL` = 1), 8.81 at `N_EVAL` = 2 | bench `workload`, commit 800574b |
-| bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word | `signoff run --only lock,design,bench` |
+| throughput, workload | at most 16.0 core cycles a corner | 10.50 (`N_EVAL` = 1); 8.81 at `N_EVAL` = 2 on commit 36f422e | bench `workload` in CI, commit 97699ec |
+| bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word | `signoff run --only lock,design,bench` in CI, commit 97699ec |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 24 of 30 (open, see signoff/pending), 20 of 20 in control | `signoff run --only mutants` in CI |
 | mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run --only mutants` in CI |
 | tile size | about 26,000 cells | 28,508 cells at `N_EVAL` = 1 | `make synth-tile`, commit 800574b |
