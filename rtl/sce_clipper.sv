@@ -22,8 +22,7 @@ module sce_clipper #(
     input  logic [N_EVAL-1:0][11:0]        neighbour_distance_y,
 
     input  logic                           start,
-    input  logic [7:0]                     entry_select,
-    input  logic                           assist,
+    input  logic [15:0]                    entry_select,
     input  logic [16:0]                    point_x,
     input  logic [16:0]                    point_y,
 
@@ -129,21 +128,12 @@ module sce_clipper #(
     logic [11:0]           entry_reach_above;
     logic [POSITIONS-1:0]  overlap_y;
 
-    // Both banks are read with the entry, and the job's kind picks one last, which keeps the
-    // kind's fanout off the head of this stage.
-    logic [ENTRY_BITS-1:0] serif_entry;
-    logic [ENTRY_BITS-1:0] assist_entry;
-
     always_comb begin
-        serif_entry = '0;
-        assist_entry = '0;
-        for (int k = 0; k < 8; k++) begin
-            serif_entry = serif_entry | ({ENTRY_BITS{entry_select[k]}} & menu[k]);
-            assist_entry = assist_entry | ({ENTRY_BITS{entry_select[k]}} & menu[k + 8]);
+        entry = '0;
+        for (int k = 0; k < 16; k++) begin
+            entry = entry | ({ENTRY_BITS{entry_select[k]}} & menu[k]);
         end
     end
-
-    assign entry = assist ? assist_entry : serif_entry;
 
     assign entry_reach_below = {1'b0, entry[30:20]};
     assign entry_reach_above = entry[19:8];

@@ -11,6 +11,7 @@ module sce_decision (
     input  logic [23:0]           config_data,
 
     input  logic                  job_start,
+    input  logic                  job_assist,
 
     input  logic                  pass_valid,
     input  logic                  pass_base,
@@ -26,7 +27,7 @@ module sce_decision (
     input  logic [7:0]            candidate_dose,
 
     output logic                  clip_start,
-    output logic [7:0]            clip_entry,
+    output logic [15:0]           clip_entry,
 
     output logic                  job_done,
     output logic                  job_added,
@@ -203,11 +204,12 @@ module sce_decision (
         end
     end
 
-    // The clipper takes the menu entry one-hot, to keep a decoder off its first stage.
+    // The clipper takes the menu entry one-hot across both menus (serif entries first), to keep a
+    // decoder and the job's kind off its first stage.
     always_ff @(posedge core_clk) begin
         if (total_valid) begin
             clip_index <= next_index;
-            clip_entry <= 8'd1 << next_index;
+            clip_entry <= 16'd1 << {job_assist, next_index};
             decisions <= total_base ? 3'd1 : decisions + 3'd1;
         end
     end

@@ -212,10 +212,55 @@ module sce_evaluator (
         end
     end
 
+    // P = base + ((slope * frac) >> 4), with the product in carry-save form. Its low nibble gives
+    // the one carry that the shift keeps, which enters the final adder at the free carry bit.
+    logic [12:0] profile [4];
+
+    for (genvar k = 0; k < 4; k++) begin : g_profile
+        logic [3:0][11:0] slope_row;
+        logic [11:0]      slope_sum;
+        logic [11:0]      slope_carry;
+        logic             nibble_carry;
+        logic [2:0][12:0] profile_row;
+        logic [12:0]      profile_sum;
+        logic [12:0]      profile_carry;
+
+        always_comb begin
+            for (int row = 0; row < 4; row++) begin
+                slope_row[row] = fraction_e3[k][row] ? 12'(12'(slope_e3[k]) << row) : '0;
+            end
+        end
+
+        sce_carry_save #(
+            .OPERANDS (4),
+            .WIDTH    (12)
+        ) u_slope (
+            .operand (slope_row),
+            .sum     (slope_sum),
+            .carry   (slope_carry)
+        );
+
+        assign nibble_carry = 1'(({1'b0, slope_sum[3:0]} + {1'b0, slope_carry[3:0]}) >> 4);
+        assign profile_row[0] = {1'b0, base_e3[k]};
+        assign profile_row[1] = 13'(slope_sum[11:4]);
+        assign profile_row[2] = 13'(slope_carry[11:4]);
+
+        sce_carry_save #(
+            .OPERANDS (3),
+            .WIDTH    (13)
+        ) u_base (
+            .operand (profile_row),
+            .sum     (profile_sum),
+            .carry   (profile_carry)
+        );
+
+        assign profile[k] = profile_sum + (profile_carry | 13'(nibble_carry));
+    end
+
     always_ff @(posedge core_clk) begin
         if (valid_e3 && live_e3) begin
             for (int k = 0; k < 4; k++) begin
-                profile_e4[k] <= {1'b0, base_e3[k]} + 13'((12'(slope_e3[k]) * 12'(fraction_e3[k])) >> 4);
+                profile_e4[k] <= profile[k];
             end
             dose_e4 <= dose_e3;
         end

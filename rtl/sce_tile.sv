@@ -167,7 +167,7 @@ module sce_tile #(
 
     // Clipper
     logic                    clip_start;
-    logic [7:0]              clip_entry;
+    logic [15:0]             clip_entry;
     logic                    candidate_valid;
     logic [15:0]             candidate_x0;
     logic [15:0]             candidate_x1;
@@ -199,7 +199,6 @@ module sce_tile #(
         .neighbour_distance_y (neighbour_distance_y),
         .start                (clip_start),
         .entry_select         (clip_entry),
-        .assist               (job_assist),
         .point_x              (point_x),
         .point_y              (point_y),
         .candidate_valid      (candidate_valid),
@@ -328,6 +327,7 @@ module sce_tile #(
         .config_address   (config_address),
         .config_data      (config_data[23:0]),
         .job_start        (job_start),
+        .job_assist       (job_assist),
         .pass_valid       (pass_valid),
         .pass_base        (pass_base),
         .pass_total       (pass_total),
