@@ -696,3 +696,27 @@ ASAP7's SRAM views are typical only, and its cells are about 1.45 times
 slower at SS, so SRAM paths are designed for a 330 ps read instead of the
 view's 218 ps. Read data is registered beside each macro, and SRAM timing
 figures are estimates.
+
+Tile implementation notes
+=========================
+
+These follow from closing the tile at 1.0 GHz in the slow corner. None of
+them changes a result.
+
+* One iteration is 18 cycles: the clip takes 6 (the menu entry and y
+  overlap, four cycles that find the nearest bound on each side one radix-8
+  digit a cycle, and the edges), the pass 10 (E1 to E5, the product split in
+  two, the dose product, the lane sum and A), and the decision 2.
+* The clipper compares the 24 positions that a job reads, all at once, not
+  all 32 slots. During the base pass the lanes store each neighbour's side
+  and distances from their E1 differences, so a candidate's clip needs no
+  new subtraction.
+* The decision never forms ``T``. Once per job it forms the margins
+  ``thr_low - G - B`` and ``G + B - thr_high``, so each decision is one
+  two-input add of the candidate. ``T`` can only saturate upwards, so a
+  saturated total counts as in band when ``thr_high`` is 8,388,607.
+* The accumulate adds the running total and the lane sum's two carry-save
+  words in one cycle, in 18 bits, which the bound on ``B`` makes exact. An
+  assertion watches the bound.
+* ``tile_free`` is low in reset, ``res_data`` is zero while ``res_valid`` is
+  low, and dispatch beats must come in consecutive cycles.
