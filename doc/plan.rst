@@ -437,7 +437,7 @@ runs as follows:
 3. Each decision compares ``T`` with the thresholds.
 4. A new candidate is clipped, evaluated alone through the same pipeline,
    and judged. The clipper finds the nearest bound on each side one radix-8
-   digit a cycle, so that its comparison of all 32 slots fits the clock, and
+   digit a cycle, so that its comparison of all 24 positions fits the clock, and
    one iteration takes 18 cycles against the limit of 20. An assertion in
    the decision unit checks that limit on every job.
 
