@@ -6,7 +6,7 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 TILE_DIR := build/flow/sce_tile
 
-.PHONY: synth-tile floorplan-tile gpl-tile place-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile scan-tile cts-tile grt-tile route-tile gds-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
 
 synth-tile:
 	$(STAGE) sce_tile synth
@@ -20,7 +20,24 @@ gpl-tile: floorplan-tile
 place-tile: gpl-tile
 	$(STAGE) sce_tile place
 
-tile-views: place-tile
+scan-tile: place-tile
+	$(STAGE) sce_tile scan
+
+cts-tile: scan-tile
+	$(STAGE) sce_tile cts
+
+grt-tile: cts-tile
+	$(STAGE) sce_tile grt
+
+route-tile: grt-tile
+	$(STAGE) sce_tile route
+
+gds-tile: route-tile
+	$(STAGE) sce_tile gds
+
+# One corner a session: with several loaded, the fast view would get the
+# slow clock-to-output
+tile-views: route-tile
 	$(STAGE) sce_tile views_slow
 	$(STAGE) sce_tile views_typical
 	$(STAGE) sce_tile views_fast

@@ -2,13 +2,28 @@
 
 TOP_DIR := build/flow/sce
 
-.PHONY: floorplan-top place-top check-floorplan-top images-top
+.PHONY: floorplan-top place-top scan-top cts-top grt-top route-top gds-top check-floorplan-top images-top
 
 floorplan-top: synth-top floorplan-tile
 	$(STAGE) sce floorplan
 
 place-top: floorplan-top
 	$(STAGE) sce place
+
+scan-top: place-top
+	$(STAGE) sce scan
+
+cts-top: scan-top
+	$(STAGE) sce cts
+
+grt-top: cts-top
+	$(STAGE) sce grt
+
+route-top: grt-top
+	$(STAGE) sce route
+
+gds-top: route-top gds-tile
+	$(STAGE) sce gds
 
 check-floorplan-top: place-top
 	FLOW_BLOCK=sce FLOW_CHECK_DB=$(TOP_DIR)/3_place.odb \

@@ -48,6 +48,36 @@ proc load_stage {stage {corner slow}} {
     set_parasitic_model
 }
 
+# Slow and fast corners in one session, for repair once the tree is built:
+# setup binds at the slow corner and hold at the fast one. Views and reports
+# load one corner a session, as sign-off does.
+proc block_liberty {corner} { return {} }
+
+proc read_timing_corners {} {
+    global flow_vts macros
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [liberty_files $corner $flow_vts] { read_liberty -corner $corner $file }
+        foreach macro $macros { read_liberty -corner $corner [macro_liberty $macro] }
+        foreach file [block_liberty $corner] { read_liberty -corner $corner $file }
+    }
+}
+
+# A stage after the clock tree: both corners, propagated clocks, and port
+# budgets against the built tree's mean arrival
+proc load_built_stage {stage} {
+    global out_dir free_test_ports
+    read_timing_corners
+    read_db $out_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    if {[info exists free_test_ports]} {
+        foreach port $free_test_ports { unset_case_analysis [get_ports $port] }
+    }
+    set_parasitic_model
+}
+
 # Cells added by repair and buffering join the supplies before every save
 proc save_stage {stage} {
     global out_dir

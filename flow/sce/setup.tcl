@@ -60,6 +60,35 @@ if {[file exists $tile_lib]} {
     lappend place_inputs $tile_lib
 }
 
+# Test controls left free in the flow, so that repair times the shift paths
+set free_test_ports {scan_en scan_mode}
+
+# Clock trees: as the tile's, with LVT buffers and clusters for the 60 ps
+# clock-pin slew at the typical corner
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cluster_size 24
+set cluster_diameter 40
+
+# The tiles' views carry their own insertion as clock-tree path arcs. Left
+# to itself the tree builder pads every top path up to them with delay
+# buffers (1,342 on the first try), so it ignores them, and the tile gates
+# take an early branch ahead of a delay chain instead.
+set cts_options {-no_insertion_delay}
+set early_stages 9
+set clock_buffer_delay BUFx2_ASAP7_75t_R
+
+# Routing: signals and clock on M2 to M7
+set route_adjustment 0.3
+set min_clock_layer M3
+
+# The tile's views for both corners, and its layout for the GDS
+proc gds_block_lefs {} { return [list $::tile_lef] }
+proc gds_block_files {} { return [list build/flow/sce_tile/final.gds] }
+set tile_libs [lmap corner {slow typical fast} { string cat build/flow/sce_tile/sce_tile_ $corner .lib }]
+
+# Stages
+set common_settings {design flow_vts macros free_test_ports tile_master}
 set stages [dict create \
     synth     [dict create tool yosys script flow/synth/synth.tcl \
                    inputs [concat $rtl_files flow/synth/abc.script designs/sce.json] \
@@ -69,8 +98,32 @@ set stages [dict create \
     floorplan [dict create tool openroad script flow/sce/floorplan.tcl after synth \
                    inputs [list flow/sce/views.tcl flow/sce/macros.tcl \
                                flow/sce/pins.tcl flow/sce/pdn.tcl $tile_lef] \
+                   settings [concat $common_settings tile_lef tile_lib shot_master background_master] \
                    outputs 2_floorplan.odb] \
     place     [dict create tool openroad script flow/sce/place.tcl after floorplan \
                    inputs [concat flow/sce/views.tcl $place_inputs] \
+                   settings [concat $common_settings tile_lef tile_lib place_density] \
                    outputs 3_place.odb] \
+    scan      [dict create tool openroad script flow/sce/scan.tcl after place \
+                   inputs [list flow/sce/views.tcl flow/lib/scan.tcl $sdc(func) \
+                               build/flow/sce_tile/scan_chains.txt] \
+                   settings [concat $common_settings scan_chains] \
+                   outputs {3_scan.odb scan_chains.txt}] \
+    cts       [dict create tool openroad script flow/sce/cts.tcl after scan \
+                   inputs [concat flow/sce/views.tcl flow/lib/cts.tcl flow/lib/scan.tcl $sdc(func) $tile_libs] \
+                   settings [concat $common_settings clock_root_buffer clock_buffers \
+                             cluster_size cluster_diameter cts_options early_stages \
+                             clock_buffer_delay hold_margin_ps] \
+                   outputs {4_cts.odb scan_chains.txt}] \
+    grt       [dict create tool openroad script flow/sce/grt.tcl after cts \
+                   inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustment hold_margin_ps] \
+                   outputs 5_grt.odb] \
+    route     [dict create tool openroad script flow/sce/route.tcl after grt \
+                   inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \
+                   settings [concat $common_settings max_layer min_clock_layer] \
+                   outputs {final.odb final.def final.v}] \
+    gds       [dict create tool tclsh script flow/lib/gds.tcl after route \
+                   inputs [list build/flow/sce_tile/final.gds $tile_lef] \
+                   settings {design macros} outputs final.gds] \
 ]

@@ -73,3 +73,10 @@ proc swap_scan_flops {} {
     }
     return $swapped
 }
+
+# Both corners of the tile's Liberty, for repair after the tree
+proc block_liberty {corner} {
+    set file build/flow/sce_tile/sce_tile_$corner.lib
+    if {![file exists $file]} { error "$file is missing" }
+    return [list $file]
+}

@@ -43,8 +43,18 @@ set scan_chains {0 1 2 3}
 # Placement
 set place_density 0.64
 
-# Timing views come from this stage
-set view_stage place
+# Clock tree: LVT buffers, clusters small enough for the 60 ps clock-pin
+# slew at the typical corner
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cluster_size 24
+set cluster_diameter 40
+set cts_options {}
+set hold_margin_ps 15
+
+# Routing: signals on M2 to M5, the clock on M3 to M5
+set route_adjustment 0.25
+set min_clock_layer M3
 
 # Modes, with the test controls left free in the flow
 set sdc(func) constraints/sce_tile.func.sdc
@@ -52,6 +62,9 @@ set sdc(shift) constraints/sce_tile.shift.sdc
 set free_test_ports {scan_en scan_mode}
 
 # Stages
+# Each stage is keyed on the settings it reads, so that a setting for a later
+# stage does not bring an earlier one back.
+set common_settings {design flow_vts macros free_test_ports}
 set stages [dict create \
     synth     [dict create tool yosys script flow/synth/synth.tcl \
                    inputs [concat $rtl_files flow/synth/abc.script designs/sce_tile.json] \
@@ -60,14 +73,35 @@ set stages [dict create \
                    outputs synth.v] \
     floorplan [dict create tool openroad script flow/sce_tile/floorplan.tcl after synth \
                    inputs [list flow/sce_tile/pins.tcl flow/sce_tile/pdn.tcl $sdc(func)] \
+                   settings [concat $common_settings utilization aspect_ratio core_margin max_layer pin_layer] \
                    outputs {2_floorplan.odb sce_tile.lef}] \
     gpl       [dict create tool openroad script flow/sce_tile/gpl.tcl after floorplan \
-                   inputs [list $sdc(func)] outputs 3_gpl.odb] \
+                   inputs [list $sdc(func)] settings [concat $common_settings place_density] \
+                   outputs 3_gpl.odb] \
     place     [dict create tool openroad script flow/sce_tile/place.tcl after gpl \
-                   inputs [list $sdc(func)] outputs 3_place.odb] \
+                   inputs [list $sdc(func)] settings $common_settings outputs 3_place.odb] \
+    scan      [dict create tool openroad script flow/sce_tile/scan.tcl after place \
+                   inputs [list flow/lib/scan.tcl $sdc(func)] \
+                   settings [concat $common_settings scan_chains] \
+                   outputs {3_scan.odb scan_chains.txt}] \
+    cts       [dict create tool openroad script flow/sce_tile/cts.tcl after scan \
+                   inputs [list flow/lib/cts.tcl flow/lib/scan.tcl $sdc(func)] \
+                   settings [concat $common_settings clock_root_buffer clock_buffers \
+                             cluster_size cluster_diameter cts_options hold_margin_ps] \
+                   outputs {4_cts.odb scan_chains.txt}] \
+    grt       [dict create tool openroad script flow/sce_tile/grt.tcl after cts \
+                   inputs [list flow/lib/route.tcl $sdc(func)] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustment hold_margin_ps] \
+                   outputs 5_grt.odb] \
+    route     [dict create tool openroad script flow/sce_tile/route.tcl after grt \
+                   inputs [list flow/lib/route.tcl $sdc(func)] \
+                   settings [concat $common_settings max_layer min_clock_layer] \
+                   outputs {final.odb final.def final.v}] \
+    gds       [dict create tool tclsh script flow/lib/gds.tcl after route \
+                   settings {design macros} outputs final.gds] \
 ]
 foreach corner {slow typical fast} {
     dict set stages views_$corner [dict create tool openroad script flow/sce_tile/views.tcl \
-        after $view_stage inputs [list $sdc(func)] env [list FLOW_CORNER $corner] \
-        outputs ${design}_$corner.lib]
+        after route inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
+        env [list FLOW_CORNER $corner] outputs ${design}_$corner.lib]
 }

@@ -1,14 +1,27 @@
-# sce_tile Liberty view for one corner, in a session of its own
+# sce_tile abstract and Liberty view for one corner, in a session of its own
+#
+# With several corners loaded, write_timing_model gives the fast view the
+# slow clock-to-output, which hides hold at the top: one corner a session.
+# The SDC leaves the driving cell out (timing_view), since the model would
+# count it into every arc, and the test controls are left free, so that the
+# scan ports keep their arcs for the top's shift mode.
 source flow/lib/flow.tcl
+source flow/lib/route.tcl
 
 set corner $::env(FLOW_CORNER)
 set ::timing_view 1
 read_timing $corner
-read_db $out_dir/[dict get $stages $view_stage outputs]
+read_db $out_dir/final.odb
+set ::clock_tree_built 1
 read_constraints func
+foreach port $free_test_ports { unset_case_analysis [get_ports $port] }
+set_propagated_clock [all_clocks]
 set_parasitic_model
-estimate_parasitics -placement
+extract_block
 
 # The top's tree delivers the clock to the pin, so no source latency is counted here.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}

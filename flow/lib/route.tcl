@@ -1,0 +1,67 @@
+# Global and detailed routing, fill and the final database
+
+proc routing_layers {} {
+    global max_layer min_clock_layer
+    set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
+}
+
+# Global route with antenna repair; timing is judged here before the long
+# detailed route starts
+proc global_route_block {} {
+    global max_layer route_adjustment report_dir hold_margin_ps
+    routing_layers
+    set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+    pin_access
+    global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+
+    # Repair with routed wire lengths, rerouting only what it touched
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -max_utilization 80
+    repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 80
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    global_route -end_incremental -congestion_report_file $report_dir/5_grt_incremental.rpt
+
+    repair_antennas -iterations 5 -ratio_margin 20
+    estimate_parasitics -global_routing
+}
+
+proc detailed_route_block {} {
+    global max_layer report_dir
+    routing_layers
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -save_guide_updates -verbose 1
+    check_antennas -report_file $report_dir/5_route_antenna.rpt
+}
+
+# Fillers and decaps go in ahead of detailed routing, which then routes
+# around them: decaps added after it can break spacing to wires.
+proc fill_block {} {
+    global flow_vts
+    set fillers {}
+    foreach vt $flow_vts {
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+            lappend fillers ${name}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+}
+
+# RC extraction with the platform's rules, for reports and views
+proc extract_block {} {
+    global rcx_rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+}
+
+# Written before extraction, which drops the router's patches
+proc write_final {} {
+    global out_dir
+    global_connect
+    write_db $out_dir/final.odb
+    write_def $out_dir/final.def
+    write_verilog $out_dir/final.v
+}
