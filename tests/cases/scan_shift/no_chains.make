@@ -1,0 +1,2 @@
+# expect: absent.chains is missing
+SCAN_TILE_CHAINS=tests/cases/scan_shift/absent.chains

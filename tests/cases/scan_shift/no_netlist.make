@@ -1,0 +1,2 @@
+# expect: absent.v is missing
+SCAN_TILE_NETLIST=tests/cases/scan_shift/absent.v
