@@ -1,0 +1,108 @@
+# Project checks that signoff does not make, and their self-test on bad inputs
+
+PYTHON ?= python3
+CHECK_DIR := build/checks
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+
+# Netlists and databases default to the final ones. Earlier stages can be
+# checked with, for example, CHECK_NETLIST=synth or CHECK_DB=3_place.
+CHECK_NETLIST ?= final
+CHECK_DB ?= final
+SIGNOFF_RUNS ?= build/signoff
+
+.PHONY: checks check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
+
+checks: check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
+
+check-four-state:
+	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
+
+check-gated-flops:
+	$(PYTHON) scripts/gated_flops.py --out $(CHECK_DIR)/gated_flops \
+	    --tile build/flow/sce_tile/$(CHECK_NETLIST).v --top build/flow/sce/$(CHECK_NETLIST).v
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py --out $(CHECK_DIR)/slvt_share \
+	    --tile build/flow/sce_tile/$(CHECK_NETLIST).v --top build/flow/sce/$(CHECK_NETLIST).v
+
+check-channels:
+	mkdir -p $(CHECK_DIR)
+	CHECK_TOP_DB=build/flow/sce/$(CHECK_DB).odb $(CHECK_OPENROAD) scripts/channels.tcl \
+	    > $(CHECK_DIR)/channels.log 2>&1 || { tail -n 40 $(CHECK_DIR)/channels.log; exit 1; }
+	grep -v "^\[" $(CHECK_DIR)/channels.log
+
+check-utilization:
+	mkdir -p $(CHECK_DIR)
+	CHECK_TILE_DB=build/flow/sce_tile/$(CHECK_DB).odb $(CHECK_OPENROAD) scripts/tile_utilization.tcl \
+	    > $(CHECK_DIR)/utilization.log 2>&1 || { tail -n 20 $(CHECK_DIR)/utilization.log; exit 1; }
+	grep "^UTILIZATION" $(CHECK_DIR)/utilization.log
+
+# Each needs the signoff runs of both levels: the full runs in sce and
+# sce_tile, and the power runs on idle and two_tile beside them
+check-power:
+	$(PYTHON) scripts/power_ratios.py --runs $(SIGNOFF_RUNS)
+
+check-ir:
+	$(PYTHON) scripts/ir_split.py --tile $(SIGNOFF_RUNS)/sce_tile --top $(SIGNOFF_RUNS)/sce
+
+# Self-test
+# Each check must fail on its bad input in tests/cases, and for the reason
+# that the input was made for. A crash or a missing tool does not count.
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+CASES := tests/cases
+
+.PHONY: checks-selftest selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir
+
+checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir
+	@echo "checks-selftest: every check fails on its bad input"
+
+selftest-four-state:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/four_state.py --out $(SELFTEST_DIR)/four_state_closed \
+	    --replace rtl/sce_tile_gate.sv=$(CASES)/four_state/sce_tile_gate_closed_in_reset.sv \
+	    > $(SELFTEST_DIR)/four_state_closed.log 2>&1
+	grep -q "FOUR-STATE FAIL tile_free\[7:0\] is x" $(SELFTEST_DIR)/four_state_closed.log
+	! $(PYTHON) scripts/four_state.py --out $(SELFTEST_DIR)/four_state_hold \
+	    --replace rtl/sce_tile_gate.sv=$(CASES)/four_state/sce_tile_gate_hold_not_reset.sv \
+	    > $(SELFTEST_DIR)/four_state_hold.log 2>&1
+	grep -q "FOUR-STATE FAIL tile_clk\[7:0\] is x" $(SELFTEST_DIR)/four_state_hold.log
+	grep -h "^FAIL\|^PASS" $(SELFTEST_DIR)/four_state_closed.log $(SELFTEST_DIR)/four_state_hold.log
+
+selftest-gated-flops:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/gated_flops.py --out $(SELFTEST_DIR)/gated_flops \
+	    --tile $(CASES)/gated_flops/sce_tile.v --top $(CASES)/gated_flops/sce.v > $(SELFTEST_DIR)/gated_flops.log 2>&1
+	grep "GATED FAIL 23.53%" $(SELFTEST_DIR)/gated_flops.log
+
+selftest-slvt:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/slvt_share.py --out $(SELFTEST_DIR)/slvt_share \
+	    --tile $(CASES)/slvt_share/sce_tile.v --top $(CASES)/slvt_share/sce.v > $(SELFTEST_DIR)/slvt_share.log 2>&1
+	grep "SLVT FAIL above 25.0%: sce_tile 50.00%" $(SELFTEST_DIR)/slvt_share.log
+
+selftest-channels:
+	mkdir -p $(SELFTEST_DIR)
+	! CHECK_TOP_DB=$(CASES)/channels/sce_wide_channel.def CHECK_TILE_LEF=$(CASES)/channels/sce_tile_outline.lef \
+	    $(CHECK_OPENROAD) scripts/channels.tcl > $(SELFTEST_DIR)/channels.log 2>&1
+	grep "u_tile_2 *u_tile_3 .*14.000  FAIL" $(SELFTEST_DIR)/channels.log
+	grep "CHANNELS FAIL 2 channels" $(SELFTEST_DIR)/channels.log
+
+selftest-utilization:
+	mkdir -p $(SELFTEST_DIR)
+	! CHECK_TILE_DB=$(CASES)/tile_utilization/sce_tile_crowded.def \
+	    $(CHECK_OPENROAD) scripts/tile_utilization.tcl > $(SELFTEST_DIR)/utilization.log 2>&1
+	grep "UTILIZATION FAIL .*utilization 75.0%" $(SELFTEST_DIR)/utilization.log
+
+selftest-power:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/power_ratios.py --runs $(CASES)/power_ratios > $(SELFTEST_DIR)/power.log 2>&1
+	grep "POWER FAIL idle 15.26%" $(SELFTEST_DIR)/power.log
+
+selftest-ir:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/ir_split.py --tile $(CASES)/ir_split/over_budget/sce_tile --top $(CASES)/ir_split/over_budget/sce \
+	    > $(SELFTEST_DIR)/ir_over_budget.log 2>&1
+	grep "IR FAIL above the share: sce 2.300%" $(SELFTEST_DIR)/ir_over_budget.log
+	! $(PYTHON) scripts/ir_split.py --tile $(CASES)/ir_split/sram_power/sce_tile --top $(CASES)/ir_split/sram_power/sce \
+	    > $(SELFTEST_DIR)/ir_sram_power.log 2>&1
+	grep "IR FAIL .*macro power 194.000 mW" $(SELFTEST_DIR)/ir_sram_power.log

@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Writes the power-ratio check's bad input: six signoff run folders in which
+idle takes 15.3% of full load. The figures are made up for the test."""
+
+import json
+import os
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+TILES = 8
+SRAMS = [("u_shot_0", "fakeram_256x64", 5.0), ("u_shot_1", "fakeram_256x64", 5.0),
+         ("u_background_0", "fakeram_256x128", 9.0), ("u_background_1", "fakeram_256x128", 9.0),
+         ("u_ring_0", "fakeram_256x64", 5.0), ("u_ring_1", "fakeram_256x64", 5.0)]
+
+# (top cells, tile) in mW; idle gives (5 + 8 x 3) / (30 + 8 x 20) = 15.3%
+RUNS = {"workload": (30.0, 20.0), "idle": (5.0, 3.0), "two_tile": (8.0, 6.0)}
+
+
+def write(folder, top, run, cells_mw, macro_mw, rows, notes):
+    os.makedirs(os.path.join(folder, "power"), exist_ok=True)
+    report = {
+        "name": top, "top": top, "verdict": "PARTIAL", "not_run": [],
+        "figures": {"power_mw": cells_mw + macro_mw, "macro_power_mw": macro_mw, "pad_power_mw": 0.0},
+        "checks": {"power": {"status": "pass", "notes": notes, "items": [
+            {"name": "total", "status": "pass", "text": f"{cells_mw + macro_mw:.4g} mW on the run test={run}, mode func, corner typical"}]}},
+    }
+    with open(os.path.join(folder, "report.json"), "w") as handle:
+        json.dump(report, handle, indent=1)
+    with open(os.path.join(folder, "power", "instances.tsv"), "w") as handle:
+        handle.write("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
+        for row in rows:
+            handle.write("\t".join(str(field) for field in row) + "\n")
+
+
+for run, (top_mw, tile_mw) in RUNS.items():
+    suffix = "" if run == "workload" else f"_{run}"
+    cells = [("u_logic_r", "NAND2x1_ASAP7_75t_R", 0.0, 0.0, 1e-5, top_mw / 2e3),
+             ("u_logic_l", "NAND2x1_ASAP7_75t_L", 0.0, 0.0, 4e-5, top_mw / 2e3)]
+    tiles = [(f"u_tile_{index}", "sce_tile", 0.0, 0.0, 0.0, 0.0) for index in range(TILES)]
+    srams = [(name, cell, 0.0, 0.0, 0.0, 0.0) for name, cell, _ in SRAMS]
+    macro_mw = sum(mw for *_, mw in SRAMS) + TILES * tile_mw
+    write(os.path.join(HERE, f"sce{suffix}"), "sce", run, top_mw, macro_mw, cells + tiles + srams,
+          [f"each sce_tile counts with the {tile_mw:.4g} mW of its own run"])
+    tile_cells = [("u_flop", "DFFHQNx1_ASAP7_75t_R", 0.0, 0.0, 2e-5, tile_mw / 2e3),
+                  ("u_gate", "NAND2x1_ASAP7_75t_SL", 0.0, 0.0, 3e-4, tile_mw / 2e3)]
+    write(os.path.join(HERE, f"sce_tile{suffix}"), "sce_tile", run, tile_mw, 0.0, tile_cells, [])
