@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 CHECK_DIR := build/checks
-CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -exit -threads 1
 
 # Netlists and databases default to the final ones. Earlier stages can be
 # checked with, for example, CHECK_NETLIST=synth or CHECK_DB=3_place.
