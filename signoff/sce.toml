@@ -67,3 +67,9 @@ name = "m_axis_*"
 modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Coverage
+[[coverage.exclude]]
+module = "sce_collector"
+text = ["default: begin"]
+reason = "state is only ever loaded with the seven codes of collect_state_t, so code 7 never occurs and the default arm of the state register is never taken. The same text marks the default arm of the output-sequence decode, which is reached and leaves the count with it."

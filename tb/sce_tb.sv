@@ -16,6 +16,9 @@ module sce_tb;
   // The limits case gives 706 words, so a stall this long fills the 512-word output ring
   localparam int RING_FILL_CYCLES = 3000;
 
+  // The small frames give a trailer every few words, so a shorter stall leaves many trailers waiting
+  localparam int TRAILER_FILL_CYCLES = 1000;
+
   // Clocks and resets
   realtime core_period = 1.0;
   realtime fabric_period = 2.0;
@@ -213,6 +216,11 @@ module sce_tb;
     end
     $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    // Capture mode opens every root gate and passes the reset pins straight through
+    scan_mode = 1'b1;
+    restart();
+    run_case("idle", READY_HIGH, 100, 0, 0);
   endtask
 
   task automatic run_two_tile();
@@ -257,6 +265,8 @@ module sce_tb;
     run_case("review", READY_PERIODIC, 0, 4, 0);
     restart();
     run_case("limits", READY_LOW_THEN_RANDOM, 50, RING_FILL_CYCLES, 0);
+    restart();
+    run_case("small_frames", READY_LOW_THEN_RANDOM, 50, TRAILER_FILL_CYCLES, 0);
   endtask
 
   // Waits for a beat to enter the ingress FIFO. For a core reset alone the
