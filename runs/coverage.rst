@@ -1,0 +1,135 @@
+=====================
+RTL coverage
+=====================
+
+The coverage check of ``signoff`` builds the bench with line and branch
+coverage and adds up all twelve runs. The bar is 90% of the RTL's lines and
+90% of its branches (both arms of every ``if`` and ``?:``, every case item)
+at each level, with the instances of a module counted once. The tile's
+modules are measured inside the top's bench. Both levels were run with
+
+.. code-block:: text
+
+   signoff run signoff/sce_tile.toml --only coverage --out build/cov/tile -j 3 -v
+   signoff run signoff/sce.toml --only coverage --out build/cov/top -j 3 -v
+
+Before
+======
+
+At commit ebecd69 both levels already passed the bar. Four branch arms and
+two lines were never reached:
+
+.. code-block:: text
+
+   rtl/sce_clipper.sv:364     sce_clipper     cond_then  candidate_difference[2] <= (beyond_y > below_distance) ? beyond_y : below_distance;
+   rtl/sce_collector.sv:311   sce_collector   else       if (write_trailer) begin
+   rtl/sce_collector.sv:318   sce_collector   case       default: begin
+   rtl/sce_reset_sync.sv:22   sce_reset_sync  cond_then  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+
+The tile saw only the first of them. Each had its own cause.
+
+* No job had its point beyond 65,535 in y with a neighbour below it whose
+  top edge was also beyond 65,535. The review case had the x side of this
+  (a lower-right corner at x = 65,900) but nothing in y, because a corner's
+  own shot never spans its point in x.
+* The collector never waited in its trailer state. Egress kept up in every
+  stalled case, or the ring filled in the middle of a frame, so the trailer
+  queue was never full when a trailer was due.
+* The default arm of the collector's state register cannot be reached, since
+  ``state`` is only ever loaded with the seven codes of ``collect_state_t``.
+* ``scan_mode`` was tied low in every run.
+
+Fixes
+=====
+
+The review case gained one unit: a shot at (40,000, 65,500) of 150 by 300
+with a neighbour of 200 by 280 at (39,900, 65,500), judged at its upper-left
+corner (40,000, 65,800). Its candidates from menu entry 1 on are bounded
+below by the neighbour's top edge at 65,780, and all of them are empty after
+the clamp, as the model says. Only the review files and the summary changed
+when the cases were written again.
+
+The backpressure run now ends with small_frames, with ``tready`` low for
+1,000 fabric cycles after the first offered word and then random at 50%.
+Sixty frames of one or two shots give a trailer every few words, so trailers
+pile up in the ring behind the stalled egress and the collector waits with a
+trailer due.
+
+The idle run now ends with the idle case again in capture mode
+(``scan_mode`` high from before a reset, ``scan_en`` low). The root clock
+gates are then open and the reset synchronizers transparent, and the words
+must still match the model. The testbench document says why we expect that.
+
+The unreachable default arm is excluded in signoff/sce.toml with its reason.
+Its text (``default: begin``) also matches the default arm of the
+collector's output-sequence decode, which is reached, so that arm leaves the
+count too. The check matches exclusions on source text only, and no shorter
+text picks out the one line.
+
+After
+=====
+
+The same two commands at commit 81935c7 (out folders
+``build/cov/tile_final`` and ``build/cov/top_final``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines before
+     - lines after
+     - branches before
+     - branches after
+   * - sce_tile
+     - 100% (700 of 700)
+     - 100% (700 of 700)
+     - 99.69% (322 of 323)
+     - 100% (323 of 323)
+   * - sce
+     - 99.86% (1,457 of 1,459)
+     - 100% (1,456 of 1,456)
+     - 99.43% (696 of 700)
+     - 100% (698 of 698)
+
+Without the exclusion the top gives 99.86% of lines (1,457 of 1,459) and
+99.86% of branches (699 of 700), the collector's default arm being the only
+miss. Both levels note seven points in constant functions or in code that
+parameters switch off, which are not counted.
+
+The mutant draws did not change. The tile catches 29 of 30 and 18 of 20 in
+control logic, and the top 24 of 30 (the open item in signoff/pending, with
+the same six survivors) and 19 of 20 in control logic. These runs were made on
+the sources of commit 81935c7:
+
+.. code-block:: text
+
+   signoff run signoff/sce_tile.toml --only lock,design,bench,mutants --out build/cov/mut_tile -j 3
+   signoff run signoff/sce.toml --only lock,design,bench,mutants --out build/cov/mut_top -j 3
+
+One tile survivor is bit 1 of ``left_distance`` in ``beyond_x >
+left_distance``, the x twin of the arm that the new review unit reaches. A
+neighbour edge beyond 65,535 on the left or below clamps that side to 65,535,
+and the opposite side can never pass 65,535, so the candidate is always
+empty. The arm then only picks the differences of an empty candidate, whose
+intensity is zero, and no output can show it.
+
+The top's control survivor (mutant 111) drops ``!rst_n`` from the tile
+gate's ``in_reset``, so the root gate opens one cycle later in a reset. It
+survives the bench of commit ebecd69 as well, which we checked by building
+that bench against the same mutated netlist and running all twelve runs with
+the mutant on. As we read the gate, a reset of the minimum 4 ns still gives
+the tile gated edges with its reset asserted, so no legal reset shows the
+lost cycle. This reading was not proved.
+
+The backpressure run now simulates 27.9 us instead of 19.9 us and the idle
+run 5.3 us instead of 5.0 us. Three timings of all twelve runs of each
+version, back to back on the shared machine, gave 17 to 23 s either way, so
+the added cases are lost in the load's noise.
+
+Not checked
+===========
+
+Coverage was measured on the RTL only. The capture-mode case has not been
+run on the netlists yet. It relies on the kit's clock gates that Yosys
+inserts having SE tied low, so that ``scan_mode`` opens only the tiles' root
+gates. The check gave no toggle figure at either level.
