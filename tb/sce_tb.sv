@@ -216,11 +216,6 @@ module sce_tb;
     end
     $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
-
-    // Capture mode opens every root gate and passes the reset pins straight through
-    scan_mode = 1'b1;
-    restart();
-    run_case("idle", READY_HIGH, 100, 0, 0);
   endtask
 
   task automatic run_two_tile();
@@ -241,6 +236,11 @@ module sce_tb;
     run_case("edges", READY_HIGH, 100, 0, 15);
     restart();
     run_case("review", READY_HIGH, 100, 0, 15);
+
+    // Capture mode opens every root gate and passes the reset pins straight through
+    scan_mode = 1'b1;
+    restart();
+    run_case("idle", READY_HIGH, 100, 0, 0);
   endtask
 
   task automatic run_limits();
