@@ -49,12 +49,14 @@ set_output_delay {*}$fabric_outside -max 1000 $egress_outputs
 # They carry nothing in this mode and have no budget here. scan_in only
 # reaches scan muxes that scan_en holds closed, and the tester reads the
 # outputs only while shifting. A bound of one core_clk period keeps every
-# path through them timed.
+# path from the inputs timed. The outputs get the shift mode's 5,000 ps,
+# since a tile's last chain flop reaches the west edge only through the
+# vote, about 1,500 ps away.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports {scan_out* scan_mismatch*}]
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
+set_max_delay 5000 -ignore_clock_latency -to $scan_outputs
 
 # Reset inputs
 # Both resets are asserted asynchronously and released through the two-flop
@@ -63,6 +65,13 @@ set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Only the release of a reset is timed, through the synchronizers' clock
+# to output. Their assertion clears the synchronizers at once, whenever it
+# comes, and m_axis_tvalid and s_axis_tready drop with it. Timed as a path,
+# the assertion would have to cross the die from the west edge to the east
+# port within the port's own 1,000 ps budget.
+set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_fabric_link_reset.stage* u_fabric_port_reset.stage*}]
 
 # Ingress FIFO, fabric_clk to core_clk
 # The Gray write pointer changes one bit a push and is sampled by a two-flop

@@ -52,8 +52,8 @@ proc report_tree {stage} {
 }
 
 # An early branch: the named clock pins stay on the root net, and every
-# other load of the root net moves behind a chain of delay buffers
-proc split_early_branch {root_port early_pins stages buffer xy} {
+# other load of the root net moves behind a chain of buffers
+proc split_early_branch {root_port early_pins stages buffer} {
     set block [ord::get_db_block]
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set root [[$block findBTerm $root_port] getNet]
@@ -71,8 +71,16 @@ proc split_early_branch {root_port early_pins stages buffer xy} {
         if {$iterm ni $early} { lappend late $iterm }
     }
 
-    # Delay chain beside the clock's entry
-    lassign $xy x y
+    # Delay chain at the centre of the late loads, where their tree's root goes
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $late {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    }
+    set x [expr {$sum_x / [llength $late]}]
+    set y [expr {$sum_y / [llength $late]}]
     set net $root
     for {set k 0} {$k < $stages} {incr k} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${root_port}_delay_$k]

@@ -8,9 +8,11 @@ proc routing_layers {} {
 # Global route with antenna repair; timing is judged here before the long
 # detailed route starts
 proc global_route_block {} {
-    global max_layer route_adjustment report_dir hold_margin_ps
+    global max_layer route_adjustments report_dir hold_margin_ps
     routing_layers
-    set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+    dict for {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     pin_access
     global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
     estimate_parasitics -global_routing

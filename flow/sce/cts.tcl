@@ -12,25 +12,24 @@ dont_use_cells
 estimate_parasitics -placement
 
 # Early branch for the tile gates
-# The tiles' own trees take about as long as the top's, so the eight root
-# gates and their enable flops take core_clk ahead of the top's registers,
-# which wait behind a chain of delay buffers. The tiles' registers then
-# line up with the top's, and the spine buses need no hold buffers.
+# The eight root gates and their enable flops take core_clk from the root
+# net, and every other load moves behind one buffer at the centre of the
+# spine. The top's own tree, four levels along the spine and a gate below,
+# is then about as deep as the early branch and a tile's own tree together,
+# so the tiles' registers line up with the top's without a delay chain.
 set early_pins {}
 for {set tile 0} {$tile < 8} {incr tile} {
     set gate [string cat {g_tile_gate\[} $tile {\].u_gate}]
     lappend early_pins $gate.u_clock_gate.u_icg/CLK [string cat $gate {.enable$_DFF_P_/CLK}]
 }
-set clock_box [[[ord::get_db_block] findBTerm core_clk] getBBox]
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-split_early_branch core_clk $early_pins $early_stages $clock_buffer_delay \
-    [list [expr {[$clock_box xMin] / double($micron) - 4.0}] [expr {[$clock_box yMin] / double($micron) - 6.0}]]
+split_early_branch core_clk $early_pins $late_branch_buffers $late_branch_buffer
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 
 build_clock_tree
 restitch_by_clock $out_dir/scan_chains.txt
+save_stage 4_tree
 report_tree 4_tree
 repair_after_tree
 report_tree 4_cts

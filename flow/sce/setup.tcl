@@ -67,19 +67,21 @@ set free_test_ports {scan_en scan_mode}
 # clock-pin slew at the typical corner
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cluster_size 24
-set cluster_diameter 40
+set cluster_size 16
+set cluster_diameter 30
 
 # The tiles' views carry their own insertion as clock-tree path arcs. Left
 # to itself the tree builder pads every top path up to them with delay
 # buffers (1,342 on the first try), so it ignores them, and the tile gates
-# take an early branch ahead of a delay chain instead.
+# take an early branch instead. A chain of nine delay buffers on the late
+# branch put the top's registers 490 ps after the tiles' in the first tree,
+# so the late branch has one buffer.
 set cts_options {-no_insertion_delay}
-set early_stages 9
-set clock_buffer_delay BUFx2_ASAP7_75t_R
+set late_branch_buffers 1
+set late_branch_buffer BUFx12_ASAP7_75t_L
 
 # Routing: signals and clock on M2 to M7
-set route_adjustment 0.3
+set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set min_clock_layer M3
 
 # The tile's views for both corners, and its layout for the GDS
@@ -112,12 +114,12 @@ set stages [dict create \
     cts       [dict create tool openroad script flow/sce/cts.tcl after scan \
                    inputs [concat flow/sce/views.tcl flow/lib/cts.tcl flow/lib/scan.tcl $sdc(func) $tile_libs] \
                    settings [concat $common_settings clock_root_buffer clock_buffers \
-                             cluster_size cluster_diameter cts_options early_stages \
-                             clock_buffer_delay hold_margin_ps] \
+                             cluster_size cluster_diameter cts_options late_branch_buffers \
+                             late_branch_buffer hold_margin_ps] \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce/grt.tcl after cts \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \
-                   settings [concat $common_settings max_layer min_clock_layer route_adjustment hold_margin_ps] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps] \
                    outputs 5_grt.odb] \
     route     [dict create tool openroad script flow/sce/route.tcl after grt \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \

@@ -41,7 +41,9 @@ set pin_sides {* south}
 set scan_chains {0 1 2 3}
 
 # Placement
-set place_density 0.64
+# A density just above the utilization spreads the cells evenly, which
+# eases pin access on M2.
+set place_density 0.60
 
 # Clock tree: LVT buffers, clusters small enough for the 60 ps clock-pin
 # slew at the typical corner
@@ -53,7 +55,11 @@ set cts_options {}
 set hold_margin_ps 15
 
 # Routing: signals on M2 to M5, the clock on M3 to M5
-set route_adjustment 0.25
+# With 0.25 on every layer the global route left M5 at 6% and M2 at 58%,
+# and detailed routing stalled with 17,929 faults after its first pass, most
+# of them on M2. The lower layers give up more of their tracks, so that
+# wiring climbs to M4 and M5.
+set route_adjustments {M2 0.5 M3 0.45 M4 0.3 M5 0.2}
 set min_clock_layer M3
 
 # Modes, with the test controls left free in the flow
@@ -91,7 +97,7 @@ set stages [dict create \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce_tile/grt.tcl after cts \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
-                   settings [concat $common_settings max_layer min_clock_layer route_adjustment hold_margin_ps] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps] \
                    outputs 5_grt.odb] \
     route     [dict create tool openroad script flow/sce_tile/route.tcl after grt \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
