@@ -71,7 +71,7 @@ set_false_path -hold -from $reset_inputs
 # comes, and m_axis_tvalid and s_axis_tready drop with it. Timed as a path,
 # the assertion would have to cross the die from the west edge to the east
 # port within the port's own 1,000 ps budget.
-set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_fabric_link_reset.stage* u_fabric_port_reset.stage*}]
+set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_fabric_link_reset.stage* u_fabric_port_reset.stage*} -filter "ref_name =~ DFFASRHQN*"]
 
 # Ingress FIFO, fabric_clk to core_clk
 # The Gray write pointer changes one bit a push and is sampled by a two-flop

@@ -574,6 +574,20 @@ In the RTL the scan ports are declared and the outputs driven by the vote
 from the tiles' ``scan_out``, which the tile drives low until its chains are
 stitched.
 
+The flow stitches the chains after placement. Every plain flop becomes its
+muxed-scan twin at the floorplan, the flops are split into chains by clock
+domain and into bands of equal count, and each band is swept in columns
+from its input pin to its output pin, through a port buffer at each end.
+The tile's chains run from the west end of its south edge to the east end.
+The top's pins are all on the west edge, so its chains run east along the
+south half of their band and back along the north half. Once the clock
+tree is built, each chain is put in order again so that the flops of one
+leaf clock net follow each other. Hold then needs repair only where a chain
+passes from one leaf net to the next, which cut the tile's hold buffers
+from 4,943 to 779. The flow writes each level's chains, in order, to
+``scan_chains.txt`` beside its database, and the shift simulation reads
+them from there.
+
 Floorplan
 =========
 
@@ -679,6 +693,16 @@ The insertion cap of 595 ps to any tile flop, at the slow corner with the 5%
 late derate, is shared as 270 ps at the top (port to tile pin) and 260 ps
 inside the tile, which is 557 ps with the derate. The skew limit of 100 ps is
 shared as 40 ps between tile pins and 60 ps inside a tile.
+
+At the top the eight root gates and their enable flops stay on the root net
+of ``core_clk``, and every other load moves behind one buffer at the centre
+of its loads. The top's own tree then runs four levels along the spine and
+a gate below, which is about as deep as the early branch and a tile's own
+tree together, so the tiles' registers line up with the top's. The tree
+builder is told to ignore the tiles' insertion (``-no_insertion_delay``).
+Left to balance it, it padded every top path with delay buffers, 1,342 of
+them on the first tree. A chain of nine delay buffers on the late branch was
+also tried and put the top's registers 490 ps behind the tiles'.
 
 Synthesis margin
 ----------------

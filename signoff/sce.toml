@@ -34,8 +34,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 4 to 7 are stitched by the flow after placement; the RTL drives scan_out[7:4] low"
 
+# Power runs on the busy window of the workload; -D activity=idle
+# -D window=idle (or two_tile) gives the other two runs of the ratios.
+[vars]
+activity = "workload"
+window = "busy"
+
 [power]
-workload = "test=workload"
+workload = "test=$activity"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # Ports that the locked budgets leave out in a mode. The drivers and loads
 # repeat the locked ones, so that every port is driven and loaded as the

@@ -6,6 +6,17 @@ synth = "build/flow/sce_tile/synth.v"
 odb = "build/flow/sce_tile/final.odb"
 gds = "build/flow/sce_tile/final.gds"
 
+# Power runs on the busy window of the workload; -D activity=idle
+# -D window=idle (or two_tile) gives the other two runs of the ratios.
+[vars]
+activity = "workload"
+window = "busy"
+
+[power]
+workload = "test=$activity"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sce_tile.func.sdc"]

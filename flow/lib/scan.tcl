@@ -389,3 +389,44 @@ proc group_order {keyed shape} {
     }
     return [end_off_sync $order]
 }
+
+# Yosys ties the test enable of the clock gates that it infers low. Every
+# gate takes scan_mode instead, so that shift clocks every flop; tie cells
+# left without a load go.
+proc connect_gate_test_enable {} {
+    set block [ord::get_db_block]
+    set test_mode [[$block findBTerm scan_mode] getNet]
+    set connected 0
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm SE]
+        set net [$enable getNet]
+        if {$net eq $test_mode} continue
+        if {$net ne "NULL"} {
+            $enable disconnect
+            lappend old_nets $net
+        }
+        $enable connect $test_mode
+        incr connected
+    }
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        set loads 0
+        set ties {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$loads == 0} {
+            foreach tie $ties { odb::dbInst_destroy $tie; incr removed }
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "clock gates on scan_mode: $connected, tie cells removed: $removed"
+    return $connected
+}

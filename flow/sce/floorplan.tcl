@@ -1,6 +1,7 @@
 # sce floorplan: outline, tiles, SRAMs, pins, taps and power grid
 
 source flow/sce/views.tcl
+source flow/lib/scan.tcl
 
 read_physical
 read_tile_physical
@@ -10,6 +11,7 @@ read_verilog $out_dir/synth.v
 link_design $design
 
 puts "scan flops: [swap_scan_flops]"
+connect_gate_test_enable
 
 # Outline
 # Four tiles and three channels across, two tile rows around a spine that

@@ -98,7 +98,7 @@ set stages [dict create \
                              synth_period_ps synth_vts clock_gate_min_flops} \
                    outputs synth.v] \
     floorplan [dict create tool openroad script flow/sce/floorplan.tcl after synth \
-                   inputs [list flow/sce/views.tcl flow/sce/macros.tcl \
+                   inputs [list flow/lib/scan.tcl flow/sce/views.tcl flow/sce/macros.tcl \
                                flow/sce/pins.tcl flow/sce/pdn.tcl $tile_lef] \
                    settings [concat $common_settings tile_lef tile_lib shot_master background_master] \
                    outputs 2_floorplan.odb] \

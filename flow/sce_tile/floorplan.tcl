@@ -1,5 +1,6 @@
 # sce_tile floorplan: scan flops, outline, pins, taps and the power grid
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 
 read_physical
 read_timing slow
@@ -37,6 +38,7 @@ foreach inst [$block_db getInsts] {
     incr swapped
 }
 puts "scan flops: $swapped"
+connect_gate_test_enable
 
 # Outline
 # The core is sized from the cell area with the scan flops, at the planned

@@ -78,7 +78,7 @@ set stages [dict create \
                              synth_period_ps synth_vts clock_gate_min_flops} \
                    outputs synth.v] \
     floorplan [dict create tool openroad script flow/sce_tile/floorplan.tcl after synth \
-                   inputs [list flow/sce_tile/pins.tcl flow/sce_tile/pdn.tcl $sdc(func)] \
+                   inputs [list flow/lib/scan.tcl flow/sce_tile/pins.tcl flow/sce_tile/pdn.tcl $sdc(func)] \
                    settings [concat $common_settings utilization aspect_ratio core_margin max_layer pin_layer] \
                    outputs {2_floorplan.odb sce_tile.lef}] \
     gpl       [dict create tool openroad script flow/sce_tile/gpl.tcl after floorplan \
