@@ -55,10 +55,11 @@ Sixty frames of one or two shots give a trailer every few words, so trailers
 pile up in the ring behind the stalled egress and the collector waits with a
 trailer due.
 
-The idle run now ends with the idle case again in capture mode
-(``scan_mode`` high from before a reset, ``scan_en`` low). The root clock
+The errors run now ends with the idle case in capture mode (``scan_mode``
+high from before a reset, ``scan_en`` low). The root clock
 gates are then open and the reset synchronizers transparent, and the words
 must still match the model. The testbench document says why we expect that.
+The case stays out of the idle and two-tile runs, whose activity gives power.
 
 The unreachable default arm is excluded in signoff/sce.toml with its reason.
 Its text (``default: begin``) also matches the default arm of the
@@ -69,7 +70,7 @@ text picks out the one line.
 After
 =====
 
-The same two commands at commit 81935c7 (out folders
+The same two commands at commit 83b2d1d (out folders
 ``build/cov/tile_final`` and ``build/cov/top_final``) gave:
 
 .. list-table::
@@ -99,7 +100,7 @@ parameters switch off, which are not counted.
 The mutant draws did not change. The tile catches 29 of 30 and 18 of 20 in
 control logic, and the top 24 of 30 (the open item in signoff/pending, with
 the same six survivors) and 19 of 20 in control logic. These runs were made on
-the sources of commit 81935c7:
+the sources of commit 83b2d1d:
 
 .. code-block:: text
 
@@ -121,10 +122,11 @@ the mutant on. As we read the gate, a reset of the minimum 4 ns still gives
 the tile gated edges with its reset asserted, so no legal reset shows the
 lost cycle. This reading was not proved.
 
-The backpressure run now simulates 27.9 us instead of 19.9 us and the idle
-run 5.3 us instead of 5.0 us. Three timings of all twelve runs of each
-version, back to back on the shared machine, gave 17 to 23 s either way, so
-the added cases are lost in the load's noise.
+The backpressure run now simulates 27.9 us instead of 19.9 us and the errors
+run 29.6 us instead of 29.0 us. Three timings of all twelve runs of each
+version, back to back on the shared machine, gave 18 to 27 s for the old
+bench and 23 to 27 s for the new one, so the added cases are within the
+load's noise.
 
 Not checked
 ===========
