@@ -237,9 +237,21 @@ module sce_tb;
     restart();
     run_case("review", READY_HIGH, 100, 0, 15);
 
-    // Capture mode opens every root gate and passes the reset pins straight through
+    // Test mode handed back under reset
+    // scan_mode opens every clock gate, so it only rises once both pins are
+    // low, and it falls a full minimum reset before they rise again.
+    @(negedge fabric_clk);
+    u_sink.fabric_reset();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #0.75;
     scan_mode = 1'b1;
-    restart();
+    #(RESET_NS);
+    scan_mode = 1'b0;
+    #(RESET_NS + 1.0);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    repeat (4) @(negedge fabric_clk);
     run_case("idle", READY_HIGH, 100, 0, 0);
   endtask
 
