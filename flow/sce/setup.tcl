@@ -80,9 +80,9 @@ set cts_options {-no_insertion_delay}
 set late_branch_buffers 1
 set late_branch_buffer BUFx12_ASAP7_75t_L
 
-# Routing: signals and clock on M2 to M7
+# Routing: signals on M2 to M7, the clock on M4 to M7 as in the tile
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
-set min_clock_layer M3
+set min_clock_layer M4
 
 # The tile's views for both corners, and its layout for the GDS
 proc gds_block_lefs {} { return [list $::tile_lef] }

@@ -54,13 +54,16 @@ set cluster_diameter 40
 set cts_options {}
 set hold_margin_ps 15
 
-# Routing: signals on M2 to M5, the clock on M3 to M5
+# Routing: signals on M2 to M5, the clock on M4 and M5
 # With 0.25 on every layer the global route left M5 at 6% and M2 at 58%,
 # and detailed routing stalled with 17,929 faults after its first pass, most
 # of them on M2. The lower layers give up more of their tracks, so that
 # wiring climbs to M4 and M5.
 set route_adjustments {M2 0.5 M3 0.45 M4 0.3 M5 0.2}
-set min_clock_layer M3
+# The clock keeps to M4 and M5, at under half the resistance of M2 and M3.
+# On M3 one leaf net of the window took 206 ps at the fast corner after
+# global route, and hold failed by 72 ps on the scan path it captured.
+set min_clock_layer M4
 
 # Modes, with the test controls left free in the flow
 set sdc(func) constraints/sce_tile.func.sdc
