@@ -55,22 +55,38 @@ Sixty frames of one or two shots give a trailer every few words, so trailers
 pile up in the ring behind the stalled egress and the collector waits with a
 trailer due.
 
-The errors run now ends with the idle case in capture mode (``scan_mode``
-high from before a reset, ``scan_en`` low). The root clock
-gates are then open and the reset synchronizers transparent, and the words
-must still match the model. The testbench document says why we expect that.
-The case stays out of the idle and two-tile runs, whose activity gives power.
+The errors run now ends with a reset that hands the engine back from test
+mode. Both pins fall, ``scan_mode`` rises 0.75 ns later and falls 4 ns after
+that, and the pins rise 5 ns on, after which the idle case must give the
+model's words. The bypass of the reset synchronizers is selected while
+``scan_mode`` is high. The case stays out of the idle and two-tile runs,
+whose activity gives power.
+
+At first the idle case ran in capture mode, with ``scan_mode`` high to the
+end of the run. That passed on the RTL but cannot hold in the netlists, where
+every clock gate that synthesis infers now has its SE pin on ``scan_mode``, so
+flops whose enable the gate carries load in every cycle. We checked this on
+the tile's synthesized netlist as flattened by the gate-level check, with the
+152 gates' SE terms put on ``scan_mode`` by hand (scratch files under
+build/cov, not kept). The errors run with the capture-mode case failed there:
+
+.. code-block:: text
+
+   %Error: sce_collector.sv:374: Assertion failed in sce_tb.dut.u_collector: result for tag 0, which is not waiting
+
+The handover passed the errors run on the same netlist from three random
+starts.
 
 The unreachable default arm is excluded in signoff/sce.toml with its reason.
 Its text (``default: begin``) also matches the default arm of the
 collector's output-sequence decode, which is reached, so that arm leaves the
-count too. The check matches exclusions on source text only, and no shorter
+count too. The check matches exclusions on source text only, and no other
 text picks out the one line.
 
 After
 =====
 
-The same two commands at commit 83b2d1d (out folders
+The same two commands at commit 3df1b22 (out folders
 ``build/cov/tile_final`` and ``build/cov/top_final``) gave:
 
 .. list-table::
@@ -100,7 +116,7 @@ parameters switch off, which are not counted.
 The mutant draws did not change. The tile catches 29 of 30 and 18 of 20 in
 control logic, and the top 24 of 30 (the open item in signoff/pending, with
 the same six survivors) and 19 of 20 in control logic. These runs were made on
-the sources of commit 83b2d1d:
+the sources of commit 3df1b22:
 
 .. code-block:: text
 
@@ -131,7 +147,8 @@ load's noise.
 Not checked
 ===========
 
-Coverage was measured on the RTL only. The capture-mode case has not been
-run on the netlists yet. It relies on the kit's clock gates that Yosys
-inserts having SE tied low, so that ``scan_mode`` opens only the tiles' root
-gates. The check gave no toggle figure at either level.
+Coverage was measured on the RTL only. The full gate-level check has not
+been run on the new runs, because there is no final netlist of either level
+yet. Only the errors run was tried on the tile's synthesized netlist with the
+clock gates' SE on ``scan_mode``, as above. The check gave no toggle figure
+at either level.
