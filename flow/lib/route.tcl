@@ -37,15 +37,15 @@ proc detailed_route_block {} {
     check_antennas -report_file $report_dir/5_route_antenna.rpt
 }
 
-# Fillers and decaps go in ahead of detailed routing, which then routes
-# around them: decaps added after it can break spacing to wires.
+# Fillers go in after detailed routing. They carry only rails, where the
+# kit's decaps also block M1 inside the cell: with decaps in every gap
+# before routing, the tile's first pass took 38 minutes and left 14,606
+# faults, mostly M2 line-end rules beside the pins.
 proc fill_block {} {
     global flow_vts
     set fillers {}
     foreach vt $flow_vts {
-        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-            lappend fillers ${name}_ASAP7_75t_$vt
-        }
+        lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
     }
     filler_placement $fillers
     check_placement -verbose

@@ -3,8 +3,8 @@ source flow/lib/flow.tcl
 source flow/lib/route.tcl
 
 load_built_stage 5_grt
-fill_block
 detailed_route_block
+fill_block
 write_final
 extract_block
 report_stage 6_final
