@@ -47,16 +47,23 @@ set_output_delay {*}$fabric_outside -max 1000 $egress_outputs
 
 # Test ports
 # They carry nothing in this mode and have no budget here. scan_in only
-# reaches scan muxes that scan_en holds closed, and the tester reads the
-# outputs only while shifting. A bound of one core_clk period keeps every
-# path from the inputs timed. The outputs get the shift mode's 5,000 ps,
-# since a tile's last chain flop reaches the west edge only through the
-# vote, about 1,500 ps away.
+# reaches scan muxes that scan_en holds closed, and a bound of one core_clk
+# period keeps every path from it timed.
 set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports {scan_out* scan_mismatch*}]
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay 5000 -ignore_clock_latency -to $scan_outputs
+
+# Every chain leaves its level through an AND with scan_en, which this
+# mode holds at 0, so scan_out and scan_mismatch stay low. The output delay
+# is only there to constrain the ports. The tiles' Liberty views keep their
+# scan_out arcs for shift mode, so the paths from them through the vote are
+# cut here. The testbench asserts scan_out and scan_mismatch low whenever
+# scan_en is low.
+set scan_outputs [get_ports {scan_out* scan_mismatch*}]
+set core_outside [at_mean_arrival core_clk]
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_false_path -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_mismatch*}]
 
 # Reset inputs
 # Both resets are asserted asynchronously and released through the two-flop

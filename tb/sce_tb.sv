@@ -148,6 +148,15 @@ module sce_tb;
     end
   end
 
+  // Scan outputs outside shift
+  // Every chain leaves through an AND with scan_en, and the functional SDC
+  // cuts the paths from the tiles' scan_out on that ground.
+  always @(posedge core_clk) begin
+    if (core_rst_n && !scan_en && (scan_out != '0 || scan_mismatch != '0)) begin
+      bench_fail($sformatf("scan_out %h and scan_mismatch %h with scan_en low", scan_out, scan_mismatch));
+    end
+  end
+
   // Case sequencing
   task automatic run_case(input string name, input ready_mode_t mode, input int percent, input int parameter_value,
                           input int gap_percent);

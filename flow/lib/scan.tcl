@@ -229,6 +229,50 @@ proc drive_scan_out {port net buffer_master} {
     }
 }
 
+# The net that shift enables, behind the port's input buffer if it has one
+proc scan_enable_net {} {
+    set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# A chain leaves through an AND with scan_en, so that scan_out stays low
+# outside shift, as the RTL drives it. Functional mode then has no path
+# from the last flop to the port.
+proc gate_scan_out {port net} {
+    set block [ord::get_db_block]
+    set tag [string map {[ _ ] {}} $port]
+    set gated [odb::dbNet_create $block ${tag}_gated]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] ${tag}_gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [scan_enable_net]
+    [$gate findITerm Y] connect $gated
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [inside_core [bterm_xy [$block findBTerm $port]]] x y
+    $gate setLocation [expr {int($x * $micron)}] [expr {int(($y + 0.54) * $micron)}]
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+
+# The chain's input pin at the output port: the gate's A
+proc scan_out_input {port} {
+    set block [ord::get_db_block]
+    set driver [net_driver [[$block findBTerm $port] getNet]]
+    set input [[$driver getInst] findITerm A]
+    set feeder [net_driver [$input getNet]]
+    if {$feeder ne "NULL" && [string match *dbITerm* $feeder] \
+            && [string match AND2* [[[$feeder getInst] getMaster] getName]]} {
+        set input [[$feeder getInst] findITerm A]
+    }
+    return $input
+}
+
 # Join the flops QN to SI, from the input net to the output port
 proc stitch_chain {in_net out_port order buffer_master} {
     set block [ord::get_db_block]
@@ -244,7 +288,7 @@ proc stitch_chain {in_net out_port order buffer_master} {
             $qn connect $previous
         }
     }
-    drive_scan_out $out_port $previous $buffer_master
+    drive_scan_out $out_port [gate_scan_out $out_port $previous] $buffer_master
 }
 
 # chains: a list of {index in_port out_port shape flops}
@@ -305,9 +349,8 @@ proc restitch_by_clock {file} {
         }
         set in_net [scan_in_net $in_port $port_driver_cell]
 
-        # The out port's buffer, fed by the chain's last QN
-        set out_driver [net_driver [[$block findBTerm $out_port] getNet]]
-        set out_input [[$out_driver getInst] findITerm A]
+        # The out port's gate, fed by the chain's last QN
+        set out_input [scan_out_input $out_port]
 
         # Leaf clock nets, swept by their centroids
         set groups [dict create]
