@@ -64,7 +64,7 @@ proc net_name {text} {
 }
 
 # Scan flops with their SI and QN nets, and the input net behind every
-# buffer, hold buffer and assign, for tracing a chain through them
+# buffer, hold buffer, scan_out gate and assign, for tracing a chain through them
 proc read_netlist {netlist} {
     set flops [dict create]
     set behind [dict create]
@@ -89,6 +89,9 @@ proc read_netlist {netlist} {
                 foreach pin {SI QN} { lappend ends [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "nothing"}] }
                 dict set flops $instance $ends
             } elseif {[regexp {^(BUF|HB)} $cell] && [dict exists $pins Y]} {
+                dict set behind [dict get $pins Y] [dict get $pins A]
+            } elseif {[regexp {^AND2} $cell] && [string match *_gate $instance] && [dict exists $pins Y]} {
+                # the flow's scan_out gate, whose B is scan_en
                 dict set behind [dict get $pins Y] [dict get $pins A]
             }
             set cell ""
