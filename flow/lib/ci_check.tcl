@@ -5,7 +5,27 @@ set mode $::env(FLOW_MODE)
 set database $::env(FLOW_CHECK_DB)
 set failures {}
 
-read_timing slow
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, because
+# its only rising arc is conditional, and shift holds every gate's SE at 1
+# through scan_mode. The sequential files are read from copies without that
+# condition, as sign-off times them, or the gated flops would all read as
+# unconstrained in shift.
+set icg_condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+file mkdir $report_dir/liberty
+foreach file [liberty_files slow $flow_vts] {
+    if {[string match *_SEQ_* $file]} {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regsub -all $icg_condition $text {\1} text]} { error "no ICG condition found in $file" }
+        set file $report_dir/liberty/[file tail $file]
+        set channel [open $file w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    read_liberty $file
+}
+foreach macro $macros { read_liberty [macro_liberty $macro] }
 read_db $database
 
 # Constraints as read, then the endpoints they leave out
