@@ -744,3 +744,14 @@ them changes a result.
   assertion watches the bound.
 * ``tile_free`` is low in reset, ``res_data`` is zero while ``res_valid`` is
   low, and dispatch beats must come in consecutive cycles.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 864a941, the last change to ``rtl/``. The first
+pass through scan, clock trees, routing and sign-off of both levels called
+for no RTL change: the faults it found were in the flow (clock gates' test
+enable, chain order, routing layers) and in the constraints (reset
+assertion). The benches cover every line and branch of both levels, with
+one exclusion in the collector. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.

@@ -15,3 +15,21 @@ tile_run5,sce_tile,place,-7.3,-17.0,18.4,0,,5661,36954,01c6ce7
 tile_run5_groute,sce_tile,groute,-49.2,-2089.5,,0,,5661,36954,01c6ce7
 tile_n1_place,sce_tile,place,4.3,0.0,18.2,,,4821,28525,800574b
 top_spine_registers_place,sce,place,42.0,0.0,36.6,,,,17931,2c9956c
+tile_cts_chains_by_place,sce_tile,cts,31.7,0.0,13.7,,,5667,36811,2238a58
+tile_grt_chains_by_place,sce_tile,groute,-15.6,-15.6,-9.5,0,,5667,36811,2238a58
+tile_cts_chains_by_leaf,sce_tile,cts,41.6,0.0,14.4,,,5362,32638,2238a58
+tile_grt_repair,sce_tile,groute,1.0,0.0,15.0,0,,5371,32758,2238a58
+tile_route_stock_adjust,sce_tile,droute_stopped,,,,,17929,5371,32758,2238a58
+tile_grt_adjusted,sce_tile,groute,1.5,0.0,13.4,0,,5375,32806,ea09600
+tile_cts_gates_on_scan_mode,sce_tile,cts,55.2,0.0,14.6,,,5361,32560,8f8b292
+tile_grt_clock_m3,sce_tile,groute,-6.2,-6.6,-72.3,0,,5416,33313,8f8b292
+tile_grt_clock_m4,sce_tile,groute,-0.1,-0.1,-101.4,0,,5407,33188,ef403bd
+tile_route_decaps_first,sce_tile,droute_stopped,,,,,14606,5407,33188,ef403bd
+top_cts_chain9_interim_views,sce,cts_stopped,,,,,,,,2238a58
+top_cts_one_buffer_interim_views,sce,cts,-604.7,-6166.2,19.8,,,82399,23134,ea09600
+top_cts_reset_release_interim_views,sce,cts,-581.5,-967.9,17.4,,,82369,23010,8f8b292
+top_grt_interim_views,sce,groute,-549.3,-912.9,19.8,0,,82391,23304,ef403bd
+tile_cts_rebuilt,sce_tile,cts,20.1,0.0,14.8,,,5369,32660,dcd1e4f
+tile_grt_rebuilt,sce_tile,groute,1.4,0.0,-8.0,0,,5386,32888,dcd1e4f
+top_cts_rebuilt_interim_views,sce,cts,-651.4,-1340.7,17.1,,,82423,23795,dcd1e4f
+top_grt_rebuilt_interim_views,sce,groute,-462.0,-873.3,19.9,0,,82438,23982,dcd1e4f
