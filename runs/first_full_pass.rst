@@ -108,8 +108,10 @@ minutes and left 14,606 faults::
     eolKeepOut           0   3168      0    363      0    739      0     81
 
 Fill now follows detailed routing and uses fillers only, which carry
-nothing but the rails. The top's route of this pass still had decaps in
-place.
+nothing but the rails. The next route, with fill after it, went at the same
+pace (5,733 faults at 70% of its first pass after 23 minutes) and was
+stopped for the rebuild below, so fill was not the cause. The top's route
+of this pass still had decaps in place.
 
 Scan outputs in func
 ====================

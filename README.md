@@ -63,8 +63,8 @@ global route, so all of it is an estimate.
   full `signoff run` of both levels and the scripts that read it (flat
   timing, IR split, power ratios) have not run to the end. The tile's
   detailed route is the blocker: at 61.6% on M2 to M5 its first pass leaves
-  about 14,600 faults, mostly M2 line-end rules beside the pins, and later
-  passes run at about an hour each.
+  about 14,600 faults, mostly M2 line-end rules beside the pins, and its
+  second pass went at about 6.5 minutes for each tenth of the tile.
 * Hold in the tile fails at global route by 8.0 ps on scan hops in the
   window, whose gated registers span most of the tile so that the subtrees
   below its gates carry long wires. Repair after global route stops with
