@@ -109,7 +109,7 @@ minutes and left 14,606 faults::
 
 Fill now follows detailed routing and uses fillers only, which carry
 nothing but the rails. The next route, with fill after it, went at the same
-pace (5,733 faults at 70% of its first pass after 23 minutes) and was
+pace (5,733 faults at 70% of its first pass, 60% after 16 minutes) and was
 stopped for the rebuild below, so fill was not the cause. The top's route
 of this pass still had decaps in place.
 
