@@ -31,7 +31,10 @@ set flow_vts {R L}
 set clock_gate_min_flops 3
 
 # Floorplan
-set utilization 0.58
+# The core is sized below the planned 58%, since the clock tree, hold repair
+# and the repair after global route grew the tile from 57.6% placed to 61.6%
+# at global route (run tile_grt_rebuilt). Sized at 55% it ends near 58%.
+set utilization 0.55
 set aspect_ratio 0.45
 set core_margin 1.08
 set max_layer M5
@@ -43,7 +46,7 @@ set scan_chains {0 1 2 3}
 # Placement
 # A density just above the utilization spreads the cells evenly, which
 # eases pin access on M2.
-set place_density 0.60
+set place_density 0.58
 
 # Clock tree: LVT buffers, clusters small enough for the 60 ps clock-pin
 # slew at the typical corner
