@@ -22,6 +22,7 @@ extract_block
 # The top's tree delivers the clock to the pin, so no source latency is counted here.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-}
+
+# The abstract stays the one that the floorplan wrote: its pins are fixed
+# there and M1 to M5 are blocked over the whole core. Written again here, it
+# would change an input of the top's floorplan and rebuild the top.
