@@ -595,8 +595,12 @@ Sizes
 -----
 
 The tile is sized from its synthesized cell area with every flop already
-swapped for its scan twin, at 58% utilization and a height of 0.45 times the
-width. Heights snap to the 0.27 um row and widths to 0.432 um, a multiple of
+swapped for its scan twin, at 55% utilization and a height of 0.45 times the
+width, so that the finished tile stands at the planned 58%: the clock tree,
+hold repair and the repair after global route add about 7% to the cell area
+(57.6% placed grew to 61.6% at global route when the core was sized at 58%;
+sized at 55%, 54.6% placed came to 59.0%, run tile_grt_core55 in
+runs/runs.csv). Heights snap to the 0.27 um row and widths to 0.432 um, a multiple of
 both the site (0.054 um) and the M5 pitch (0.048 um), so the pins stay on
 the top's tracks in every copy. A margin of four rows (1.08 um) surrounds
 the core. In placement run 5 of the tile (runs/tile_place.rst) 5,675 um2 of

@@ -33,3 +33,9 @@ tile_cts_rebuilt,sce_tile,cts,20.1,0.0,14.8,,,5369,32660,dcd1e4f
 tile_grt_rebuilt,sce_tile,groute,1.4,0.0,-8.0,0,,5386,32888,dcd1e4f
 top_cts_rebuilt_interim_views,sce,cts,-651.4,-1340.7,17.1,,,82423,23795,dcd1e4f
 top_grt_rebuilt_interim_views,sce,groute,-462.0,-873.3,19.9,0,,82438,23982,dcd1e4f
+tile_place_core55,sce_tile,place,112.0,0.0,18.2,,,5015,30215,005a29d
+tile_cts_core55,sce_tile,cts,30.6,0.0,14.8,,,5373,32741,005a29d
+tile_grt_core55,sce_tile,groute,9.9,0.0,-7.6,0,,5419,33374,005a29d
+top_place_tile_core55,sce,place,-94.3,-302.7,35.9,,,85732,17846,005a29d
+top_cts_tile_core55_interim_views,sce,cts,-572.4,-906.0,17.1,,,86277,23120,005a29d
+top_grt_tile_core55_interim_views,sce,groute,-525.3,-867.2,19.7,0,,86314,23612,005a29d
