@@ -1,5 +1,8 @@
 include = "signoff/sce.limits.toml"
 design = "designs/sce.json"
+# Eight tiles flat in the decks and 24,000 cells of its own: every tool's
+# time-out six times the default
+patience = 6
 
 [files]
 synth = "build/flow/sce/synth.v"

@@ -1,5 +1,7 @@
 include = "signoff/sce_tile.limits.toml"
 design = "designs/sce_tile.json"
+# A tile of 33,000 cells: every tool's time-out three times the default
+patience = 3
 
 [files]
 synth = "build/flow/sce_tile/synth.v"
