@@ -454,6 +454,10 @@ module sce_tb;
       end while (fabric_phase > 0.45 && fabric_phase < 0.55);
     end
 
+    // The design's assertions judge nothing before the power-on reset has
+    // acted: a netlist started from random or all-ones flops holds any state
+    // until then, its tile resets among it.
+    $assertoff;
     clocks_set = 1'b1;
 
     // Power-on reset
@@ -464,6 +468,7 @@ module sce_tb;
     u_monitor.arm();
     u_sink.arm();
     repeat (7) @(negedge fabric_clk);
+    $asserton;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     repeat (4) @(negedge fabric_clk);
