@@ -44,9 +44,9 @@ flat-timing-selftest:
 	ln -s $(abspath $(FLAT_TOP))/layout/final.v $(FLAT_SELFTEST)/no_spef/layout/final.v
 	! FLAT_TOP=$(FLAT_SELFTEST)/no_spef FLAT_TILE=$(FLAT_TILE) FLAT_DIR=$(FLAT_SELFTEST)/no_spef \
 	    $(FLAT_CASE_SESSION) > $(FLAT_SELFTEST)/no_spef.log 2>&1
-	grep "missing input $(FLAT_SELFTEST)/no_spef/parasitics/slow.spef" $(FLAT_SELFTEST)/no_spef.log
+	grep "missing input $(FLAT_SELFTEST)/no_spef/parasitics/SS.spef" $(FLAT_SELFTEST)/no_spef.log
 	ln -s $(abspath $(FLAT_TILE))/layout/final.v $(FLAT_SELFTEST)/lost_nets/layout/final.v
-	awk -f $(FLAT_CASES)/drop_nets.awk $(FLAT_TILE)/parasitics/slow.spef > $(FLAT_SELFTEST)/lost_nets/parasitics/slow.spef
+	awk -f $(FLAT_CASES)/drop_nets.awk $(FLAT_TILE)/parasitics/SS.spef > $(FLAT_SELFTEST)/lost_nets/parasitics/SS.spef
 	! FLAT_TOP=$(FLAT_TOP) FLAT_TILE=$(FLAT_SELFTEST)/lost_nets FLAT_DIR=$(FLAT_SELFTEST)/lost_nets \
 	    $(FLAT_CASE_SESSION) > $(FLAT_SELFTEST)/lost_nets.log 2>&1
 	grep "drivers lack parasitics" $(FLAT_SELFTEST)/lost_nets.log

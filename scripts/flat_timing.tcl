@@ -14,8 +14,10 @@ if {$corner ni {slow fast}} { error "corner $corner: slow or fast" }
 # Inputs
 set top_netlist $top_dir/layout/final.v
 set tile_netlist $tile_dir/layout/final.v
-set top_spef $top_dir/parasitics/$corner.spef
-set tile_spef $tile_dir/parasitics/$corner.spef
+# signoff names its extractions by the corner's Liberty set: SS, TT, FF
+set spef_name [dict get {slow SS fast FF} $corner]
+set top_spef $top_dir/parasitics/$spef_name.spef
+set tile_spef $tile_dir/parasitics/$spef_name.spef
 foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc] {
     if {![file readable $file]} { error "missing input $file" }
 }
