@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 4 to 7 are stitched by the flow after placement; the RTL drives scan_out[7:4] low"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[0]"]
+reason = "the output stream carries only two kinds, 0 for a shot word and 2 for the trailer (interface description, Ports and Egress), so bit 0 of tuser is 0 by design"
+
 # Power runs on the busy window of the workload; -D activity=idle
 # -D window=idle (or two_tile) gives the other two runs of the ratios.
 [vars]
