@@ -37,3 +37,9 @@ images-top: place-top
 	        $(OPENROAD) flow/sce/images.tcl > $(TOP_DIR)/logs/images.log 2>&1 \
 	        || { tail -n 20 $(TOP_DIR)/logs/images.log; exit 1; }; \
 	done
+
+# Pictures of both routed levels for the run records, drawn from their GDS
+.PHONY: layout-images
+layout-images:
+	$(PYTHON_EXE) scripts/layout_png.py build/flow/sce_tile/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/sce_tile_route.png 1000
+	$(PYTHON_EXE) scripts/layout_png.py build/flow/sce/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/sce_route.png 1200
