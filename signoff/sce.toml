@@ -42,6 +42,51 @@ what = "constant_output"
 names = ["m_axis_tuser[0]"]
 reason = "the output stream carries only two kinds, 0 for a shot word and 2 for the trailer (interface description, Ports and Egress), so bit 0 of tuser is 0 by design"
 
+# Clock-domain crossings: only the two FIFOs, the reset synchronizers and
+# the core-up flag cross between core_clk and fabric_clk (plan, "Clocks,
+# resets, gating and test")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_fifo.read_gray", "u_egress.u_fifo.u_write_gray_sync.d", "u_ingress.u_fifo.read_gray", "u_ingress.u_fifo.u_write_gray_sync.d"]
+reason = "Gray-coded pointers of the two asynchronous FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_core_reset.stage", "u_fabric_link_reset.stage", "u_fabric_port_reset.stage"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage", "u_fabric_link_reset.stage"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_up"]
+reason = "the core side's out-of-reset flag, taken into fabric_clk through a two-flop synchronizer before either port opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_fifo.entry"]
+to = ["m_axis_tlast", "u_egress.out_data"]
+reason = "egress FIFO words, read in fabric_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.entry"]
+to = ["background_write_data", "u_ingress.u_parser.beat", "u_ingress.u_parser.beat_narrow", "u_ingress.u_parser.last"]
+reason = "ingress FIFO words, read in core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+reason = "scan_in reaches only the tiles' chain inputs, which their flops take only in shift; in func scan_en is held at 0"
+
 # Power runs on the busy window of the workload; -D activity=idle
 # -D window=idle (or two_tile) gives the other two runs of the ratios.
 [vars]
