@@ -55,6 +55,15 @@ class Netlist:
         if not os.path.isfile(physical):
             raise NetlistError(f"missing {physical}")
         commands.append(f"read_verilog -lib {physical}")
+        # It declares only the regular flavour; the flow also fills with the
+        # low-threshold one, so the same empty modules are declared for it
+        with open(physical) as physical_file:
+            stubs = physical_file.read()
+        for flavour in ("L", "SL"):
+            flavoured = os.path.join(work_dir, f"physical_{flavour}.v")
+            with open(flavoured, "w") as flavoured_file:
+                flavoured_file.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", stubs))
+            commands.append(f"read_verilog -lib {flavoured}")
         # The tile's netlist only gives the top its ports
         if tile_netlist:
             commands += [f"read_verilog {tile_netlist}", f"blackbox {TILE}"]
