@@ -127,8 +127,8 @@ low outside shift as the RTL drives it. The tiles' views keep their
 whenever ``scan_en`` is low. ``signoff run --early`` then passed ``sdc``,
 ``constrained`` and ``exceptions`` on both levels' global-route databases.
 
-Where the pass stopped
-======================
+Before detailed routing
+=======================
 
 Both levels were rebuilt from the floorplan with the gates' test enable and
 the scan output gates (commit dcd1e4f). The top ran against the tile's
@@ -156,8 +156,162 @@ flow's own -462 ps path through the reset bypass is the one described
 above, which sign-off does not time in func. In ``runs.csv`` the top's WNS
 is that path's; its core_clk group is at -32.5 ps.
 
-Detailed routing did not finish in the time left, so there is no GDS and
-no full sign-off run. Nothing of ``make signoff``, the tile's routed views,
-flat timing, the IR split, the power ratios or the SRAM report at 330 ps
-from routed parasitics was run. The scan shift simulation ran on the
-global-route netlists of both levels (below).
+Detailed routing of that build did not finish. The tile was then rebuilt
+with its core at 55% and both levels were routed to the end (the sections
+above).
+
+The tile's core at 55%
+=====================
+
+Sized at the planned 58%, the tile grew to 61.6% with the tree and hold
+repair (57.6% placed), and the utilization check allows 55 to 61%. The core
+is now sized at 55% of the synthesized area, which made the die 145.152 by
+66.420 um (was 141.264 by 64.800). Runs ``tile_*_core55`` in ``runs.csv``:
+
+==============================  ============  ============
+tile                            core at 58%   core at 55%
+==============================  ============  ============
+utilization placed              57.6%         54.6%
+utilization at global route     61.6%         59.0%
+cells at global route           32,888        33,374
+setup WNS at global route       +1.4 ps       +9.9 ps
+hold WNS at global route        -8.0 ps       -7.6 ps
+global route usage M2 / M3      66.3 / 63.3%  66.0 / 62.3%
+global route time               8 min 47 s    1 min 10 s
+==============================  ============  ============
+
+Detailed routing
+================
+
+Both levels were routed to the end for the first time, the tile with 9
+threads and the top with 6, side by side (commit 005a29d). The detailed
+router's passes, with the faults left after each:
+
+==========  =====================  =====================
+pass        tile                   top
+==========  =====================  =====================
+0           13,369 (27 min)        6,181 (41 min)
+1           2,103 (38 min)         445 (50 min)
+2           1,421 (36 min)         203 (17 min)
+3           85 (25 min)            22 (9 min)
+4 to 7      33, 21, 9, 9           4, 4, 2, 2
+==========  =====================  =====================
+
+The top then spent 45 minutes on the two faults it could not mend, until
+the router's last pass (3 hours 2 minutes in all)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_shot_buf.u_bank_1.u_ram net:u_shot_buf.u_bank_0.ram_read_data\[0\]
+        bbox = (47.3680, 114.4800) - (47.3920, 114.5280) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_out_buf.u_ring_1.u_ram net:u_out_buf.u_ring_0.ram_read_data\[0\]
+        bbox = (350.7840, 114.4800) - (350.8080, 114.5280) on Layer M4
+
+Both lie where two stacked SRAMs abut (the channel check gives 0.000 um
+between each pair): the lowest read-data pin of the upper memory is routed
+on M4 against the lower memory's obstruction. The floorplan needs a gap
+between stacked SRAMs. The router's passes after the fourth bought
+nothing at the top, so the number of passes wants a bound.
+
+Sign-off of the tile
+====================
+
+``signoff run signoff/sce_tile.toml`` on the routed tile (commit 005a29d
+for the layout, the run in ``build/signoff/sce_tile``) passed 25 checks
+and failed two::
+
+    FAIL  electrical   7 of 13 items passed, 247 s
+          fail slew/func/SS: 49 pins over; worst u_clipper/position_side[10]$_DFF_P_/D 0.4149 ns (at most 0.32)
+    ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for sce_tile: run once with --record, and commit it
+
+The slew misses are the data pins of 24 ``position_side`` registers of the
+clipper (0.399 to 0.415 ns) and of ``slot_edges`` registers in the window
+(0.372 ns), nearly the same at the fast corner, so wire resistance sets
+them. The flow repairs slew only before global route, with its own
+estimates, and nothing repaired the routed tile. A second full run with
+``--record`` wrote ``runs/signoff.csv``.
+
+======================================  ==============================
+figure (signoff run, tile)              value
+======================================  ==============================
+setup slack, func, slow                 +31.5 ps
+hold slack, func, fast                  +12.0 ps
+mean clock arrival, slow                259.7 ps
+clock skew                              97.0 ps
+port skew (at most 50 ps)               20.4 ps
+clock slew, typical (at most 60 ps)     51.5 ps
+utilization                             59.3%
+cells placed                            33,374
+router faults, DRC (36 of 105 windows)  0, 0
+power on the busy window                2.236 mW (clock 1.218 mW)
+leakage                                 0.018 mW
+static IR drop                          0.244% (1.71 mV)
+mutants                                 29 of 30, 18 of 20 in control
+======================================  ==============================
+
+The clocks check passed on the tree, the clock slew and the port
+registers' skew about the mean arrival; it bounds neither insertion nor
+skew. With a mean arrival of 259.7 ps and 97 ps of skew, the latest flops
+lie well past the plan's 260 ps share of insertion, and the skew misses
+its 60 ps share.
+
+Sign-off of the top
+===================
+
+``signoff run signoff/sce.toml`` on the routed top (layout of commit
+005a29d, the tile's routed views and GDS) ran every check. The top's tree
+and its repairs had run on the tile's views from an earlier global route,
+so its boundary timing was first judged here. What failed, in the tool's
+words::
+
+    FAIL  structure    fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": m_axis_tuser[0]
+    FAIL  gatesim      fail synth/test=workload: fails from seed1, seed3, ones: %Error: sce_job_ctrl.sv:302: Assertion failed in sce_tb.dut.u_u_tile_1.u_job_ctrl: results closer than 16 cycles
+    FAIL  crossings    fail unlisted/func: 1307 crossings with no [[crossing]] entry
+    FAIL  electrical   fail slew/func/SS: 5168 pins over; worst u_egress.out_data[35]$_DFF_P_/SE 256.3 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.008334 ns; fail hold/func/FF: -0.047291 ns, 101 of 11563 endpoints
+    FAIL  clocks       fail port_skew/func/SS/fabric_clk: 0.13011 ns (at most 0.1); fail slew/func/TT: 119.96 ps (at most 60)
+    OPEN  mutants      24 of 30 caught (pending)
+
+Three of them were mended after the run and checked by runs of their own:
+
+* ``m_axis_tuser[0]`` is 0 by the interface (the egress stream has only
+  kinds 0 and 2), and is now listed as a constant output with that reason.
+* The gate-level runs stopped at 1 ns, before any reset had reached the
+  tiles: started from random or all-ones flops, a tile's reset register
+  read 1 and the assertions in the tile judged random state. The bench now
+  turns the design's assertions on only once its power-on reset has acted
+  (commit 3033f74). ``signoff run --only gatesim`` then passed 24 of 24
+  (``build/signoff/gatesim_top``).
+* The top's configuration listed no crossing. It now lists the FIFO
+  pointers, the reset synchronizers, the core-up flag, the FIFO words and
+  the scan input into the tiles, and ``--only crossings`` passed 9 of 9.
+
+The rest stays open with a row each in ``signoff/pending``: the slew of the
+unbuffered ``scan_en`` net (one BUFx4 drives the SE pins of 4,996 scan
+flops), hold at the tile boundary, the ``fabric_clk`` port registers'
+spread and the reset synchronizers' clock slew, and ``levels``, since the
+tile is not signed off.
+
+Flat timing
+===========
+
+``make flat-timing`` read both levels' final netlists and sign-off
+extractions, with the eight tiles flat, in both modes at both corners:
+
+==========  ==========  ===========  ==========================================
+session     setup WNS   hold WNS     notes
+==========  ==========  ===========  ==========================================
+func slow   -8.3 ps     +27.8 ps     setup: the top's one path; tiles +31.5 ps
+func fast   +451.0 ps   -6.3 ps      21 endpoints at the tile boundary
+shift slow  +138.4 ps   -73.6 ps     8 endpoints, 4 of them at the boundary
+shift fast  +544.2 ps   -40.3 ps     29 endpoints
+==========  ==========  ===========  ==========================================
+
+Flat, hold at the tile boundary in func is 6.3 ps short where the top's
+run through the tile's Liberty view gives 47.3 ps: the views and the flat
+netlist disagree by about 40 ps at the boundary. The tiles' flops see 564
+to 771 ps of insertion from the top's clock pin (at most 595) and 105 ps of
+skew within each tile, 312 ps across all eight (at most 100). The SRAM read
+paths keep +503 ps of setup slack with the read at 330 ps (review finding
+R10; estimates, typical-only SRAM views).

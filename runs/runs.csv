@@ -39,3 +39,5 @@ tile_grt_core55,sce_tile,groute,9.9,0.0,-7.6,0,,5419,33374,005a29d
 top_place_tile_core55,sce,place,-94.3,-302.7,35.9,,,85732,17846,005a29d
 top_cts_tile_core55_interim_views,sce,cts,-572.4,-906.0,17.1,,,86277,23120,005a29d
 top_grt_tile_core55_interim_views,sce,groute,-525.3,-867.2,19.7,0,,86314,23612,005a29d
+tile_route_core55,sce_tile,signoff,31.5,0.0,12.0,0,0,5419,33374,005a29d
+top_route_tile_core55_interim_views,sce,signoff,-8.3,-8.3,-50.6,0,2,,,005a29d
