@@ -287,6 +287,13 @@ Three of them were mended after the run and checked by runs of their own:
   pointers, the reset synchronizers, the core-up flag, the FIFO words and
   the scan input into the tiles, and ``--only crossings`` passed 9 of 9.
 
+The run also passed 20 checks, among them DRC (0 markers), LVS, IR (1.03%
+static drop), power (61.2 mW, 58.0 mW of it in macros: the tiles at their
+own run's 2.236 mW each and the SRAMs), sdc, constrained and exceptions;
+``routing`` failed on the two router faults above. ``make check-power`` on
+the six power runs gave standard-cell power at idle 9.59% and with two
+tiles 32.23% of full load (at most 15 and 40%).
+
 The rest stays open with a row each in ``signoff/pending``: the slew of the
 unbuffered ``scan_en`` net (one BUFx4 drives the SE pins of 4,996 scan
 flops), hold at the tile boundary, the ``fabric_clk`` port registers'

@@ -30,9 +30,11 @@ full size and agree bit for bit, and the benches cover every line and
 branch of both levels. Both levels now go from RTL to GDS: the tile routes
 with no fault, the top with two (where stacked SRAMs abut), and each level
 has had a full `signoff run`. The tile fails only `electrical` (49 pins
-over the slew limit), which is on the open list. The top fails on its
-routed database in `electrical`, `slack`, `drc` figures still to come,
-and `levels` (the tile is not signed off). The first pass is written up in
+over the slew limit), which is on the open list. The top's full run
+passes 20 checks (DRC 0, LVS, IR 1.03%, power, sdc, constrained) and fails
+`electrical`, `slack`, `clocks`, `routing` (two faults) and `levels`, each on
+the open list, and `gatesim`, `structure` and `crossings`, which were mended
+after the run and pass in runs of their own. The first pass is written up in
 [runs/first_full_pass.rst](runs/first_full_pass.rst).
 
 Figures below name the run or command that made them. The tile's sign-off
@@ -60,6 +62,9 @@ rest on their typical-only views, so they are estimates.
 | tile power, busy window | | 2.236 mW (clock 1.218 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
 | top setup and hold | 0 ps at 1.0 GHz | setup -8.3 ps (one endpoint); hold -47.3 ps in func at fast (101 endpoints, the worst from a tile's result output into the collector) and -50.6 ps in shift at slow (open) | `signoff run signoff/sce.toml` |
 | top slew | at most 0.32 ns | 5,168 pins over: the top's `scan_en` drives its 4,996 scan flops as one net behind a single port buffer (open) | `signoff run signoff/sce.toml` |
+| top routing, DRC, LVS | clean | 2 router faults (M4, stacked SRAMs, open), 0 DRC markers, LVS pass | `signoff run signoff/sce.toml` |
+| top IR drop | at most 2% | 1.03% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml` |
+| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 9.59%, two tiles 32.23% | `make check-power` on the six power runs |
 | flat timing, both modes and corners | 0 ps | setup -8.3 ps (one top path; 31.5 ps inside the tiles); hold -6.3 ps in func at fast (21 endpoints at the tile boundary), -73.6 ps in shift at slow (8 endpoints) (open) | `make flat-timing` |
 | flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 770.6 ps, skew 312.2 ps across the tiles (open) | `make flat-timing` |
 | top clocks | port skew at most 100 ps, clock slew 60 ps | fabric_clk port registers 130 ps about their mean; 25 reset-synchronizer clock pins at 120 ps of slew (open) | `signoff run signoff/sce.toml` |
