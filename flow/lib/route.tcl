@@ -30,10 +30,27 @@ proc global_route_block {} {
     estimate_parasitics -global_routing
 }
 
-proc detailed_route_block {} {
+# Slew and capacitance repaired again on the global route's parasitics,
+# with a margin against what detailed routing adds to long nets
+proc repair_electrical_routed {slew_margin cap_margin} {
+    global report_dir
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    global_route -end_incremental -congestion_report_file $report_dir/5_grt_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+# The router's passes are bounded, so that a fault it cannot mend ends the
+# run instead of holding it for most of an hour; faults left over fail the
+# routing check at sign-off.
+proc detailed_route_block {passes} {
     global max_layer report_dir
     routing_layers
-    detailed_route -output_drc $report_dir/5_route_drc.rpt -save_guide_updates -verbose 1
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -save_guide_updates -verbose 1 \
+        -droute_end_iter $passes
     check_antennas -report_file $report_dir/5_route_antenna.rpt
 }
 

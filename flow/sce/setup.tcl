@@ -88,6 +88,9 @@ set min_clock_layer M4
 # The first top spent 45 of its 167 minutes of detailed routing on its last
 # two faults, in passes 5 to 64.
 set route_passes 20
+# Slew and capacitance are repaired again on the global route's parasitics
+set grt_slew_margin 10
+set grt_cap_margin 10
 
 # The tile's views for both corners, and its layout for the GDS
 proc gds_block_lefs {} { return [list $::tile_lef] }
@@ -127,7 +130,8 @@ set stages [dict create \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce/grt.tcl after cts \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \
-                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps \
+                             grt_slew_margin grt_cap_margin] \
                    outputs 5_grt.odb] \
     route     [dict create tool openroad script flow/sce/route.tcl after grt \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \

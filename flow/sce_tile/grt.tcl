@@ -5,5 +5,6 @@ source flow/lib/route.tcl
 load_built_stage 4_cts
 dont_use_cells
 global_route_block
+repair_electrical_routed $grt_slew_margin $grt_cap_margin
 report_stage 5_grt
 save_stage 5_grt

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 source flow/lib/route.tcl
 
 load_built_stage 5_grt
-detailed_route_block
+detailed_route_block $route_passes
 fill_block
 write_final
 extract_block

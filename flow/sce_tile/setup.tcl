@@ -67,6 +67,16 @@ set route_adjustments {M2 0.5 M3 0.45 M4 0.3 M5 0.2}
 # On M3 one leaf net of the window took 206 ps at the fast corner after
 # global route, and hold failed by 72 ps on the scan path it captured.
 set min_clock_layer M4
+# Slew and capacitance are repaired again on the global route's parasitics.
+# Detailed routing detoured a few long nets beyond the global route (49
+# pins up to 30% over the 0.32 ns limit after routing, when only placement
+# estimates were repaired), so the margin is as wide as the ECO's.
+set grt_slew_margin 20
+set grt_cap_margin 20
+
+# The router reached its last few faults within eight passes, and its
+# passes are bounded as at the top
+set route_passes 20
 
 # Modes, with the test controls left free in the flow
 set sdc(func) constraints/sce_tile.func.sdc
@@ -103,11 +113,12 @@ set stages [dict create \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce_tile/grt.tcl after cts \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
-                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustments hold_margin_ps \
+                             grt_slew_margin grt_cap_margin] \
                    outputs 5_grt.odb] \
     route     [dict create tool openroad script flow/sce_tile/route.tcl after grt \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
-                   settings [concat $common_settings max_layer min_clock_layer] \
+                   settings [concat $common_settings max_layer min_clock_layer route_passes] \
                    outputs {final.odb final.def final.v}] \
     gds       [dict create tool tclsh script flow/lib/gds.tcl after route \
                    settings {design macros} outputs final.gds] \
