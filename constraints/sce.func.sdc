@@ -51,7 +51,18 @@ set_output_delay {*}$fabric_outside -max 1000 $egress_outputs
 # period keeps every path from it timed.
 set scan_inputs [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+if {[info exists ::flow_session] && $::flow_session} {
+    # The flow's own sessions leave scan_en and scan_mode free and repair
+    # both modes at once. There the scan inputs get the shift mode's hold
+    # budgets, so that hold from them is repaired: with the cut below in
+    # the flow as well, nothing repaired scan_in[7], which missed hold in
+    # shift by 30.4 ps at sign-off.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 \
+        [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
+} else {
+    set_false_path -hold -from $scan_inputs
+}
 
 # Every chain leaves its level through an AND with scan_en, which this
 # mode holds at 0, so scan_out and scan_mismatch stay low. The output delay

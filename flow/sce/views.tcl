@@ -1,6 +1,8 @@
 # The top's additions to the flow library: tile views, supply layers, grid snap
 
 source flow/lib/flow.tcl
+# The top's constraints can tell the flow's sessions from sign-off's
+set ::flow_session 1
 
 proc read_tile_physical {} {
     read_lef $::tile_lef
