@@ -41,14 +41,15 @@ foreach inst [$block getInsts] {
 build_clock_tree
 
 # Trunk
-# An H-tree along the middle of the spine: roots at the centre of the
-# eight tile pins, a branch for each half, and a buffer for each column of
-# two tiles, which feeds the gates of its north and south tile. Every gate
-# sees the same buffers and the same lengths of wire.
-proc trunk_buffer {name input x y} {
-    global trunk_buffer dbu
+# An H-tree along the middle of the spine: a root buffer at the pin, a
+# branch buffer for each half at the middle of its two columns, and a
+# buffer for each column of two tiles, which feeds the gates of its north
+# and south tile. Every gate sees the same buffers and the same lengths of
+# wire.
+proc trunk_buffer {name cell input x y} {
+    global dbu
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -68,28 +69,36 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
-set root_x [expr {($west_x + $east_x) / 2}]
 
 # The pin's own driver would see the whole 66 um run down the channel
-# (about 100 ps at the port), so a buffer at the pin takes it, and the top's
-# own tree hangs on that buffer too.
+# (about 100 ps at the port), so buffers at the pin take it. The top's own
+# tree hangs on a buffer of its own: sharing one with the trunk, it loaded
+# the trunk's first net so that the next buffers saw slews of 215 to 230 ps
+# at the tree builder's estimate, and the trunk took 327 ps to the tile pins
+# in five stages.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2 * $row_height}]
+set root_net [[$block findBTerm core_clk] getNet]
 set root_loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
-set root_net [buffer_clock_loads clock_port_buffer $trunk_buffer [get_nets [$root_net getName]] \
-    $root_loads $port_x $port_y]
+buffer_clock_loads clock_port_buffer $trunk_buffer [get_nets [$root_net getName]] \
+    $root_loads $port_x $port_y
 
-# Each half of about 155 um has a root buffer of its own at the centre. One
-# root driving both halves took 146 ps, and a repeater in each half
-# still cost a stage of 60 ps.
-set west_root [trunk_buffer clock_trunk_west_root $root_net $root_x $spine_y]
-set east_root [trunk_buffer clock_trunk_east_root $root_net $root_x $spine_y]
-set branches [list [trunk_buffer clock_trunk_west $west_root $west_x $spine_y] \
-                   [trunk_buffer clock_trunk_east $east_root $east_x $spine_y]]
+# A second buffer at the pin takes the trunk down the channel to the
+# spine's centre, where each half has a root buffer of its own. The kit's
+# largest buffer drives each half's 155 um run to its branch buffer. One
+# net from the pin to both branch buffers (66 um and twice 155 um) had
+# 76 fF of wire at global route and slews of 450 to 480 ps.
+set root_x [expr {($west_x + $east_x) / 2}]
+set trunk_port [trunk_buffer clock_trunk_port $trunk_buffer $root_net \
+    $port_x [expr {$port_y - $row_height}]]
+set west_root [trunk_buffer clock_trunk_west_root $trunk_root_buffer $trunk_port $root_x $spine_y]
+set east_root [trunk_buffer clock_trunk_east_root $trunk_root_buffer $trunk_port $root_x $spine_y]
+set branches [list [trunk_buffer clock_trunk_west $trunk_buffer $west_root $west_x $spine_y] \
+                   [trunk_buffer clock_trunk_east $trunk_buffer $east_root $east_x $spine_y]]
 for {set column 0} {$column < 4} {incr column} {
     set branch [lindex $branches [expr {$column / 2}]]
-    set net [trunk_buffer clock_trunk_column_$column $branch [lindex $column_x $column] $spine_y]
+    set net [trunk_buffer clock_trunk_column_$column $trunk_buffer $branch [lindex $column_x $column] $spine_y]
     foreach tile [list $column [expr {$column + 4}]] {
         [[tile_gate $tile] findITerm CLK] connect $net
     }
@@ -116,7 +125,7 @@ set gap [arrival_gap]
 set first_gap $gap
 set step 30.0
 set stages 0
-set trunk_heads {clock_trunk_west_root/A clock_trunk_east_root/A}
+set trunk_heads {clock_trunk_port/A}
 while {abs($gap) > $step / 2 && $stages < 24} {
     set side [expr {$gap > 0 ? "top" : "trunk"}]
     set loads {}

@@ -79,6 +79,7 @@ set cluster_diameter 30
 # the top's gated branches against the free ones by their levels.
 set tile_gate_cell ICGx2_ASAP7_75t_L
 set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_root_buffer BUFx24_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set cts_options {}
 
@@ -125,7 +126,7 @@ set stages [dict create \
                    inputs [concat flow/sce/views.tcl flow/sce/clock.tcl flow/lib/cts.tcl flow/lib/scan.tcl \
                                $sdc(func) $tile_libs] \
                    settings [concat $common_settings tile_lib clock_root_buffer clock_buffers \
-                             cluster_size cluster_diameter cts_options trunk_buffer delay_buffer tile_gate_cell \
+                             cluster_size cluster_diameter cts_options trunk_buffer trunk_root_buffer delay_buffer tile_gate_cell \
                              hold_margin_ps] \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce/grt.tcl after cts \
