@@ -136,3 +136,43 @@ sign-off views of the boundary:
 The fixes go together in the next build: the tile's views on its
 extracted parasitics, the trunk's west half balanced against the east (or
 kept off the SRAMs), and a tile tree within its share.
+
+Trunk stages at global route
+============================
+
+The plan gives the top 270 ps from the ``core_clk`` port to a tile pin.
+Each stage of the trunk was read at global route, at the slow corner, on
+the top's tree rebuilt against interim tile views written from the tile's
+global route (so that the top could be judged while the tile was routed;
+those views put the tile's own tree at 202 to 333 ps). Arrivals at each
+buffer's input, in ps, with the input slew:
+
+==========================  ====================  =====================  ====================
+point                       trunk of a7c738e      one net, pin to        trunk of 5eeb39a
+                                                  both branches
+==========================  ====================  =====================  ====================
+half roots (centre)         71.9 (slew 119.5)     (none)                 65.3 (slew 90.3)
+branch buffers              163.8 E, 168.7 W      186.9 W, 199.2 E       148.3 E, 154.3 W
+column buffers              238.1 to 245.1        285.3 to 301.9         221.7 to 230.1
+tile pins                   312.5 to 319.4        359.6 to 376.8         296.1 to 304.3
+==========================  ====================  =====================  ====================
+
+* In the trunk of commit a7c738e the top's own tree and the trunk hung on
+  one buffer at the pin, and the half roots saw 119.5 ps of slew at global
+  route (215 ps in the tree builder's estimate).
+* One net from a buffer at the pin to both branch buffers, to save the
+  half roots' stage, had 76 fF of wire at global route; the branch
+  buffers saw 449 and 484 ps of slew, and the tile pins came 60 ps later.
+  It was dropped.
+* Commit 5eeb39a gives the top's own tree and the trunk a buffer each at
+  the pin, and makes the half roots BUFx24. The tile pins see the clock
+  15 ps earlier, at 296 to 304 ps.
+
+The trunk is still 26 to 34 ps over the top's share of 270 ps, and its
+west half arrives 8 ps after the east at global route (the west root's
+run to its branch buffer is the slower one, 43 against 36 ps). The
+distances set the stages: about 66 um down the channel, 155 um along each
+half, 77 um to a column and the run to each gate, so that four buffers
+and the gate stand between the pin and a tile. The rest of the cap has to
+come from inside the tile (see runs/tile_clock.rst, where stronger clock
+gates take 105 ps off the tile's latest register at global route).
