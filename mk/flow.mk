@@ -6,7 +6,7 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 TILE_DIR := build/flow/sce_tile
 
-.PHONY: synth-tile floorplan-tile gpl-tile place-tile scan-tile cts-tile grt-tile route-tile gds-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile scan-tile cts-tile grt-tile route-tile eco-tile selftest-eco gds-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
 
 synth-tile:
 	$(STAGE) sce_tile synth
@@ -32,12 +32,26 @@ grt-tile: cts-tile
 route-tile: grt-tile
 	$(STAGE) sce_tile route
 
-gds-tile: route-tile
+# Slew repair on the routed tile: parasitics, repair, routing of the changed
+# nets and the joined layout, each in a session of its own
+eco-tile: route-tile
+	$(STAGE) sce_tile extract
+	$(STAGE) sce_tile eco_repair
+	$(STAGE) sce_tile eco_route
+	$(STAGE) sce_tile eco
+
+# The ECO's closing check must fail on a layout with an open net
+selftest-eco: eco-tile
+	! FLOW_BLOCK=sce_tile FLOW_STAGE=selftest FLOW_OUT=$(TILE_DIR) \
+	    $(OPENROAD) tests/cases/eco/open_net.tcl > $(TILE_DIR)/logs/selftest_eco.log 2>&1
+	grep "routed layout: open nets" $(TILE_DIR)/logs/selftest_eco.log
+
+gds-tile: eco-tile
 	$(STAGE) sce_tile gds
 
 # One corner a session: with several loaded, the fast view would get the
 # slow clock-to-output
-tile-views: route-tile
+tile-views: eco-tile
 	$(STAGE) sce_tile views_slow
 	$(STAGE) sce_tile views_typical
 	$(STAGE) sce_tile views_fast

@@ -1,6 +1,6 @@
 # Scan shift simulation of both levels' netlists
 
-SCAN_TILE_NETLIST ?= build/flow/sce_tile/final.v
+SCAN_TILE_NETLIST ?= build/flow/sce_tile/eco.v
 SCAN_TILE_CHAINS ?= build/flow/sce_tile/scan_chains.txt
 SCAN_TOP_NETLIST ?= build/flow/sce/final.v
 SCAN_TOP_CHAINS ?= build/flow/sce/scan_chains.txt

@@ -42,5 +42,5 @@ images-top: place-top
 # Pictures of both routed levels for the run records, drawn from their GDS
 .PHONY: layout-images
 layout-images:
-	$(PYTHON_EXE) scripts/layout_png.py build/flow/sce_tile/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/sce_tile_route.png 1000
+	$(PYTHON_EXE) scripts/layout_png.py build/flow/sce_tile/eco.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/sce_tile_route.png 1000
 	$(PYTHON_EXE) scripts/layout_png.py build/flow/sce/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/sce_route.png 1200

@@ -20,7 +20,7 @@ model = ["rtl/sim/fakeram_256x128.sv"]
 [[macro]]
 name = "sce_tile"
 lef = "build/flow/sce_tile/sce_tile.lef"
-gds = "build/flow/sce_tile/final.gds"
+gds = "build/flow/sce_tile/eco.gds"
 lib = { slow = "build/flow/sce_tile/sce_tile_slow.lib", typical = "build/flow/sce_tile/sce_tile_typical.lib", fast = "build/flow/sce_tile/sce_tile_fast.lib" }
 
 [[mode]]

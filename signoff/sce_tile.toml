@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/sce_tile/synth.v"
-odb = "build/flow/sce_tile/final.odb"
-gds = "build/flow/sce_tile/final.gds"
+odb = "build/flow/sce_tile/eco.odb"
+gds = "build/flow/sce_tile/eco.gds"
 
 # Power runs on the busy window of the workload; -D activity=idle
 # -D window=idle (or two_tile) gives the other two runs of the ratios.

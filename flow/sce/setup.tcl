@@ -95,8 +95,8 @@ set grt_cap_margin 10
 
 # The tile's views for both corners, and its layout for the GDS
 proc gds_block_lefs {} { return [list $::tile_lef] }
-# The tile's layout that the top's views and GDS come from
-set tile_gds build/flow/sce_tile/final.gds
+# The tile's signed layout (after its ECO), which the top's GDS takes in
+set tile_gds build/flow/sce_tile/eco.gds
 proc gds_block_files {} { return [list $::tile_gds] }
 set tile_libs [lmap corner {slow typical fast} { string cat build/flow/sce_tile/sce_tile_ $corner .lib }]
 

@@ -78,6 +78,26 @@ set grt_cap_margin 20
 # passes are bounded as at the top
 set route_passes 20
 
+# ECO after routing
+# The ECO repairs what misses on the routed tile's own extraction, and
+# nothing else. With margins (20% on slew and capacitance, 15 ps on hold),
+# on a tile that missed nothing, it resized or added 21 cells, and the
+# routing of their 42 nets among the held wires stalled at 63 faults after
+# six passes. Margins against sign-off's extraction are the global
+# route's repair's job.
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_hold_margin_ps 0
+# Passes of the router for the changed nets among the held wires
+set eco_route_passes 10
+# Caps on held M2 and M3 wires (length beyond each end, width beside it,
+# um). A new wire must stay 0.020 from a held corner and 0.031 from a facing
+# line end, where the router keeps only its spacing of 0.018. Spacing to the
+# caps makes up the difference. Caps on M4 and M5, as wide as their corner
+# rule needs (0.016), blocked the next track and left 257 shorts on M4.
+set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
+set layout_name eco
+
 # Modes, with the test controls left free in the flow
 set sdc(func) constraints/sce_tile.func.sdc
 set sdc(shift) constraints/sce_tile.shift.sdc
@@ -120,11 +140,27 @@ set stages [dict create \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
                    settings [concat $common_settings max_layer min_clock_layer route_passes] \
                    outputs {final.odb final.def final.v}] \
-    gds       [dict create tool tclsh script flow/lib/gds.tcl after route \
-                   settings {design macros} outputs final.gds] \
+    extract   [dict create tool openroad script flow/sce_tile/extract.tcl after route \
+                   inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
+                   outputs final.spef] \
+    eco_repair [dict create tool openroad script flow/sce_tile/eco_repair.tcl after {route extract} \
+                   inputs [list flow/lib/route.tcl flow/lib/eco.tcl $sdc(func)] \
+                   settings [concat $common_settings max_layer min_clock_layer route_adjustments \
+                             eco_hold_margin_ps eco_slew_margin eco_cap_margin] \
+                   outputs {eco_repair.odb eco_repair.def eco_repair.guide eco_nets.txt eco_cells.txt}] \
+    eco_route [dict create tool openroad script flow/sce_tile/eco_route.tcl after eco_repair \
+                   inputs [list flow/lib/route.tcl flow/lib/eco.tcl] \
+                   settings [concat $common_settings max_layer min_clock_layer \
+                             eco_route_passes eco_hold_caps] \
+                   outputs {eco_route.def eco_routed.txt}] \
+    eco       [dict create tool openroad script flow/sce_tile/eco.tcl after eco_route \
+                   inputs [list flow/lib/route.tcl flow/lib/eco.tcl $sdc(func)] \
+                   settings $common_settings outputs {eco.odb eco.def eco.v}] \
+    gds       [dict create tool tclsh script flow/lib/gds.tcl after eco \
+                   settings {design macros layout_name} outputs eco.gds] \
 ]
 foreach corner {slow typical fast} {
     dict set stages views_$corner [dict create tool openroad script flow/sce_tile/views.tcl \
-        after route inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
+        after eco inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
         env [list FLOW_CORNER $corner] outputs ${design}_$corner.lib]
 }

@@ -11,13 +11,19 @@ source flow/lib/route.tcl
 set corner $::env(FLOW_CORNER)
 set ::timing_view 1
 read_timing $corner
-read_db $out_dir/final.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints func
 foreach port $free_test_ports { unset_case_analysis [get_ports $port] }
 set_propagated_clock [all_clocks]
 set_parasitic_model
+# The timer reads extracted parasitics only from a SPEF: extraction alone
+# leaves the wires unannotated, and the views were once written so, with
+# clock arcs 50 to 85 ps short of the routed tree.
 extract_block
+write_spef $out_dir/${design}_$corner.spef
+read_spef $out_dir/${design}_$corner.spef
+report_parasitic_annotation
 
 # The top's tree delivers the clock to the pin, so no source latency is counted here.
 set_clock_latency -source 0 [all_clocks]
