@@ -109,6 +109,9 @@ set env(FLOW_STAGE) $stage
 set env(FLOW_OUT) $out_dir
 dict for {name value} [dict get $spec env] { set env($name) $value }
 if {![info exists env(FLOW_THREADS)]} { set env(FLOW_THREADS) 4 }
+# A stage whose result depends on the thread count (the detailed router's)
+# pins it, so that a rebuild repeats the signed layout
+if {[dict exists $spec threads]} { set env(FLOW_THREADS) [dict get $spec threads] }
 switch [dict get $spec tool] {
     yosys    { set command [list yosys -c [dict get $spec script]] }
     openroad { set command [list openroad -no_init -no_splash -exit -threads $env(FLOW_THREADS) [dict get $spec script]] }

@@ -89,6 +89,8 @@ set min_clock_layer M4
 # The first top spent 45 of its 167 minutes of detailed routing on its last
 # two faults, in passes 5 to 64.
 set route_passes 20
+# The detailed router's result depends on its thread count, so the route
+# stage pins it (10, as the last routed top)
 # Slew and capacitance are repaired again on the global route's parasitics
 set grt_slew_margin 10
 set grt_cap_margin 10
@@ -137,7 +139,7 @@ set stages [dict create \
     route     [dict create tool openroad script flow/sce/route.tcl after grt \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl $sdc(func) $tile_libs] \
                    settings [concat $common_settings max_layer min_clock_layer route_passes] \
-                   outputs {final.odb final.def final.v}] \
+                   threads 10 outputs {final.odb final.def final.v}] \
     gds       [dict create tool tclsh script flow/lib/gds.tcl after route \
                    inputs [list $tile_gds $tile_lef] \
                    settings {design macros} outputs final.gds] \

@@ -77,6 +77,8 @@ set grt_cap_margin 20
 # The router reached its last few faults within eight passes, and its
 # passes are bounded as at the top
 set route_passes 20
+# The detailed router's result depends on its thread count, so the route
+# stage pins it (12, as the signed layout was routed)
 
 # ECO after routing
 # The ECO repairs what misses on the routed tile's own extraction, and
@@ -139,7 +141,7 @@ set stages [dict create \
     route     [dict create tool openroad script flow/sce_tile/route.tcl after grt \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
                    settings [concat $common_settings max_layer min_clock_layer route_passes] \
-                   outputs {final.odb final.def final.v}] \
+                   threads 12 outputs {final.odb final.def final.v}] \
     extract   [dict create tool openroad script flow/sce_tile/extract.tcl after route \
                    inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
                    outputs final.spef] \
