@@ -55,22 +55,22 @@ or run that covers the finding and its state.
      - minor
      - background SRAM A's pins face the back of SRAM B
      - SRAM A is MY, B is R0, facing across a channel; a pin channel east of the shot stack
-     - floorplan as placed (MY and R0 facing across a channel); global route of the top without overflow; the CI floorplan check covers only the tile so far
+     - floorplan as placed (MY and R0 facing across a channel); global route of the top without overflow; ``make check-floorplan-top`` holds each macro's orientation to the plan, in CI on the top's floorplan
    * - R9 insertion margin
      - minor
      - 280 + 280 ps is 588 ps with the derate, against 595 ps
      - 270 ps at the top, 260 ps in the tile
-     - insertion script, both levels and flat; not run yet, no clock tree
+     - ``make flat-timing`` on the routed levels (top of commit 7aec848): 581 to 632 ps, over the cap (open); the tile's slow view of the build of commit 737ca90 gives its tree 196 to 308 ps and the trunk reaches the tile pins at 281 to 305 ps at the top's global route on that tile's views (runs/top_clock.rst, runs/tile_clock.rst)
    * - R10 typical-only SRAM view
      - minor
      - the SS read is nearer 316 ps than 240 ps
      - read data registered beside the macro, paths designed for a 330 ps read
-     - placement reports of the top give SRAM slack with a 330 ps read beside the view's (estimate)
+     - ``make flat-timing`` on the routed top (commit 7aec848): +536.8 ps of setup slack with a 330 ps read, +627.0 ps with the view's (estimates)
    * - R11 idle power and SLVT
      - minor
      - SLVT leakage alone can approach the idle limit
      - SLVT kept off flops and clocks, swapped back by slack; leakage reported by threshold
-     - power runs ``workload`` and ``idle``; not run yet
+     - power runs of the busy, idle and two-tile windows on the routed levels of commit 005a29d: standard-cell power idle 9.59% and two tiles 32.23% of full load (``make check-power``); SLVT 0% (``make check-slvt``)
    * - R12 half of each shot bank unused
      - minor
      - at most 128 shots fit a 256-job frame

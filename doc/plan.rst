@@ -700,57 +700,58 @@ Clock insertion and skew
 ------------------------
 
 The insertion cap of 595 ps to any tile flop, at the slow corner with the 5%
-late derate, was first shared as 270 ps at the top (port to tile pin) and
-260 ps inside the tile. The trunk described under the top's clock takes
-334 ps at global route and the tile at most 224 ps, 586 ps with the
-derate. The skew limit
-of 100 ps is shared as 40 ps between tile pins and 60 ps inside a tile. The
-trunk keeps the pins within a few picoseconds, and the tile's own tree
-spreads 78 ps in its view and 97 ps at its sign-off, over its share.
+late derate, is shared as 270 ps at the top (port to tile pin) and 260 ps
+inside the tile, 557 ps with the derate. The skew limit of 100 ps is shared
+as 40 ps between tile pins and 60 ps inside a tile. Neither share is met
+yet: the trunk takes 296 to 304 ps to the tile pins at global route, and
+the tile's own tree 196 to 308 ps from its pin (its slow view, now written
+on its extracted parasitics, and flat timing agree on it). The tile's tree
+is the larger miss; the window's gated subtrees behind the kit's weakest
+clock gate span most of the tile (runs/tile_clock.rst).
 
 At the top, ``core_clk`` reaches the tiles through a trunk built by hand
-(flow/sce/clock.tcl), and the top's own registers through the tree builder.
-A BUFx12 at the pin takes the 66 um run down the channel to the spine,
-where two root buffers, one for each half, drive 155 um to a branch buffer
+(flow/sce/cts.tcl), and the top's own registers through the tree builder.
+Two buffers stand at the pin: a BUFx12 for the top's own tree and a BUFx12
+that takes the trunk's 66 um run down the channel to the spine. There two
+BUFx24 root buffers, one for each half, drive 155 um to a branch buffer
 between two tile columns. Each branch drives 78 um to the buffer of a
 column, which feeds the gates of the north and the south tile 47 um away.
-Every gate therefore sees the same four buffers and the same wire. The gates
+Every gate therefore sees the same buffers and the same wire. The gates
 are LVT ICGx2 cells fixed beside the pins. Placed by the tool next to their
 enable logic instead, the gates had driven up to 230 um to the pins, and
 the tiles' flops spread over 312 ps.
 
-The trunk stages at the slow corner, from the top's global route (run
-top_grt_trunk, tile 0):
+The trunk stages at the slow corner, from the top's global route against
+interim tile views (runs/top_clock.rst, trunk of commit 5eeb39a):
 
 ==================================================  =============
-pin and the buffer at the pin                         34 ps
-root buffer and the 155 um half                       97 ps
-branch buffer and two 78 um wires                    104 ps
-column buffer and two 47 um wires                     62 ps
-tile gate                                             36 ps
-tile pin, west half and east half                    334 and 309 ps
-tile's own tree (its view, earliest to latest)       146 to 224 ps
-latest tile flop, with the 5% late derate            586 ps
+trunk buffer at the pin, out                          37 ps
+half roots, in (after the 66 um run)                  65 ps
+branch buffers, in (after the 155 um halves)         148 (east) and 154 (west) ps
+column buffers, in                                   222 to 230 ps
+tile pins (after the column wires and the gates)     296 to 304 ps
 ==================================================  =============
 
-The halves differ by 25 ps after global route, where in the placed
-estimate every pin was within 2 ps. The cause has not been read yet.
-
-Routed and timed flat (run top_route_trunk), the tiles' flops see 581 to
-632 ps, over the cap on the west half. The halves then differ by about
-50 ps, and the tile's own tree reaches 308 ps on its extracted parasitics,
-where its view, written without them, gives 224 ps. Both must be mended
-before the budget above holds.
+The four buffers and the gate are set by the distances (66, 155, 78 and
+47 um); one net from the pin to both branch buffers, to save a stage,
+gave slews of 450 to 480 ps and came later. The first routed top with the
+trunk had its west half about 50 ps after the east (flat timing, run
+top_route_trunk), where global route gave 25 ps. Against the signed
+tile's views it is again 20 to 25 ps at global route (run
+top_grt_full_reroute), and it starts on the west root's run to its branch
+buffer; the routed cause has not been read.
 
 The tree builder never sees the tile gates: they leave ``core_clk`` while it
 builds the top's trees, since it would otherwise pad the top's registers up
 to the tiles' insertion that it reads from their views. Afterwards the
 top's own registers are aimed at the middle of the tiles' flops (tile pin
-plus 185 ps). Delay buffers go ahead of whichever side is earlier until
-the two are within half a buffer, so that the top and the tiles see the
-clock together across the buses. In the placed top this needed none, and
-at global route the top's registers sit at 500 ps on average against 494
-to 519 ps for the tiles'.
+plus the middle of the tile's own insertion in its slow view, 251.9 ps
+for the signed tile). Delay buffers go ahead of whichever side is earlier
+until the two are within half a buffer, so that the top and the tiles see
+the clock together across the buses. Against the signed tile this took
+three delay buffers ahead of the top's own tree, and at global route the
+top's registers sit at 576 ps on average, with the tile pins at 281 to
+305 ps (run top_grt_full_reroute).
 
 The SRAMs' clock gates are LVT ICGx2 cells as well, because the tree
 builder balances every branch to the latest sink, which with the kit's

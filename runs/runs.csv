@@ -44,3 +44,7 @@ top_route_tile_core55_interim_views,sce,signoff,-8.3,-8.3,-50.6,0,2,,,005a29d
 top_cts_trunk,sce,cts,-596.3,-887.2,19.8,,,86220,21652,be75586
 top_grt_trunk,sce,groute,-557.1,-803.8,14.6,0,,86239,21887,be75586
 top_route_trunk,sce,signoff,27.6,0.0,-30.4,0,0,,21873,7aec848
+tile_grt_repair_routed,sce_tile,groute,11.4,0.0,-7.6,0,,5424.4,33410,b2c1eb6
+tile_route_eco_12_threads,sce_tile,signoff,32.8,0.0,11.5,0,0,5424.4,33410,9ca369c
+top_cts_trunk_pin_buffers,sce,cts,-557.3,-1176.2,19.9,,,86233.3,21769,5eeb39a
+top_grt_full_reroute,sce,groute,-577.1,-1041.8,5.6,0,,86245.3,21915,7582426

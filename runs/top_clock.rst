@@ -176,3 +176,38 @@ half, 77 um to a column and the run to each gate, so that four buffers
 and the gate stand between the pin and a tile. The rest of the cap has to
 come from inside the tile (see runs/tile_clock.rst, where stronger clock
 gates take 105 ps off the tile's latest register at global route).
+
+The top on the signed tile's views
+==================================
+
+With the views of the signed tile (slow view: the tile's tree 196.4 to
+307.5 ps), the top was rebuilt through global route (trunk of commit
+5eeb39a, global route of commit 7582426; runs top_cts_trunk_pin_buffers
+and top_grt_full_reroute). The tree stage aimed the top's own registers at
+the tile pin plus 251.9 ps and needed three delay buffers ahead of them;
+it inserted 2,298 hold buffers. At global route, slow corner, in ps:
+
+==============================  ==========================
+point                           arrival
+==============================  ==========================
+half roots, in                  65.2 (slew 90)
+branch buffers, in              137.6 east, 154.7 west
+column buffers, in              206.3 to 231.0
+tile pins, east (2, 3, 6, 7)    280.5 to 281.1
+tile pins, west (0, 1, 4, 5)    300.6 to 305.3
+top's core_clk flops, mean      576.1
+==============================  ==========================
+
+The west half now arrives 20 to 25 ps after the east. It starts on the
+run from the west root to its branch buffer, which takes 42.8 ps against
+24.8 ps on the east and hands on 131 ps of slew against 80 ps; the branch
+buffer turns the slew into another 8 ps. The latest tile flop at this estimate is
+305.3 + 307.5 = 613 ps, 643 ps with the late derate, against the cap of
+595 ps.
+
+The global route stage's own worst setup path across the boundary runs
+from ``core_up`` (clock at 575.1 ps) into ``u_tile_3/core_rst_n``, whose
+net carries 46.6 fF and reaches the pin with 276 ps of slew; it misses by
+33.6 ps against the tile's view, and four more such paths miss by 12 to
+23 ps. The flow's -577.1 ps is the scan bypass path from ``fabric_rst_n``
+described above. The top was not routed in this build.

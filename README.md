@@ -24,38 +24,46 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 864a941 (see the plan's
-RTL freeze section). The RTL, reference model and testbench are complete at
+`sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
+gives SIGNOFF PASS (27 checks) on the tile built by the flow of commit
+9ca369c, recorded in [runs/signoff.csv](runs/signoff.csv). The top `sce`
+is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
+freeze section). The RTL, reference model and testbench are complete at
 full size and agree bit for bit, and the benches cover every line and
-branch of both levels. Both levels go from RTL to GDS with no router fault.
+branch of both levels.
 
-The top was rebuilt this time with a clock trunk from the floorplan (the
-plan's clocking sections, [runs/top_clock.rst](runs/top_clock.rst)): each
-tile's root gate stands at its clock pin, an H-tree reaches the eight gates,
-`scan_en` has a tree of its own, stacked SRAMs stand apart and the detailed
-router's passes are bounded. Its full `signoff run` (commit 7aec848,
-recorded in [runs/signoff.csv](runs/signoff.csv)) passes 24 checks,
-DRC, LVS, routing, electrical, setup, port skew and IR drop among them. It
-has four open items (hold, 7 clock pins over the slew limit, the top's
-mutant draw, and the tile's level), each on the open list. Its verdict
-reads FAIL only because the pending row for `electrical`, which now
-passes, was still listed when it ran; the row has since been removed.
-Detailed routing of the top now takes 85 minutes on 10 threads (167 on 6
-before).
+This build of the tile ([runs/tile_closure.rst](runs/tile_closure.rst))
+repairs slew and capacitance again on the global route's parasitics, which
+took the 49 slew misses of the first routed tile to none (worst 0.274 ns
+against 0.32 ns); it has a scripted ECO stage on the routed database,
+which found nothing to repair on this layout; its detailed route ran in
+2 hours 8 minutes on 12 threads with no fault; and its Liberty views are
+now written on its extracted parasitics (slow view: the tile's tree at
+196.4 to 307.5 ps, where the views without parasitics gave 146 to
+224 ps). The route stages pin their thread count, so that `make` rebuilds
+this layout.
 
-The tile's layout is still the one of commit 005a29d, which fails only
-`electrical` (49 pins over the slew limit). Flat timing of the two routed
-levels shows what sign-off cannot: the tiles' flops see up to 631.8 ps of
-clock against the 595 ps cap, and the boundary misses setup by 37.0 ps.
-The tile's Liberty views were written without wire parasitics, which hides
-about 65 ps of the tile's own tree from the top. The first pass is written
-up in [runs/first_full_pass.rst](runs/first_full_pass.rst).
+The top was rebuilt only through global route on the signed tile's views
+([runs/top_clock.rst](runs/top_clock.rst)): the trunk now has a buffer
+of its own at the pin and BUFx24 half roots, the flow repairs hold from
+`scan_in` to the shift mode's budgets, and the global route repairs
+between full routes after the incremental route stopped with GRT-0228.
+Its last full sign-off is still that of commit 7aec848, built against
+the tile of commit 005a29d (24 checks passed there; its figures are in the
+table). The clock insertion cap is not met by either level's share: the
+trunk reaches the tile pins at 281 to 305 ps at global route (share 270)
+and the tile's tree takes up to 307.5 ps (share 260), so the latest tile
+flop comes to about 643 ps with the derate against 595 ps. Stronger clock
+gates in the tile take 105 ps off its latest register at global route
+([runs/tile_clock.rst](runs/tile_clock.rst)); they go into the next tile
+build.
 
 Figures below name the run or command that made them. The tile's sign-off
-figures come from `signoff run signoff/sce_tile.toml` on the layout of
-commit 005a29d, and the top's from `signoff run signoff/sce.toml --record`
-on the layout of commit 7aec848, built against that tile. Paths through the
-SRAMs rest on their typical-only views, so they are estimates.
+figures come from `signoff run signoff/sce_tile.toml --record` on the
+layout of the flow of commit 9ca369c, and the top's from `signoff run
+signoff/sce.toml --record` on the layout of commit 7aec848, built against
+the tile of commit 005a29d. Paths through the SRAMs rest on their
+typical-only views, so they are estimates.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -65,15 +73,15 @@ SRAMs rest on their typical-only views, so they are estimates.
 | coverage, lines and branches | at least 90% | 100% at both levels, one exclusion at the top (99.86% without it) | `signoff run`, both levels |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 24 of 30 (open, see signoff/pending), 19 of 20 in control | `signoff run signoff/sce.toml` |
 | mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run signoff/sce_tile.toml` |
-| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 33,374 placed at the end (30,215 before the tree) | `signoff run signoff/sce_tile.toml` |
-| tile setup and hold | 0 ps at 1.0 GHz | setup +31.5 ps (slow), hold +12.0 ps (fast), both modes | `signoff run signoff/sce_tile.toml` |
-| tile slew | at most 0.32 ns | 49 pins over at slow, worst 0.415 ns (open) | `signoff run signoff/sce_tile.toml` |
-| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass | `signoff run signoff/sce_tile.toml` |
-| tile clock, slow | insertion at most 260 ps, skew 60 ps | mean arrival 259.7 ps, skew 97.0 ps (open); port skew 20.4 ps | `signoff run signoff/sce_tile.toml` |
-| tile utilization | 58% | 59.3% at the end (core sized at 55%) | `signoff run signoff/sce_tile.toml`, `make check-utilization` |
-| tile IR drop | at most 1% | 0.244% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
-| tile power, busy window | | 2.236 mW (clock 1.218 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
-| top setup and hold | 0 ps at 1.0 GHz | setup +27.6 ps; hold -8.6 ps in func at fast (24 endpoints into `u_tile_5/disp_data`) and -30.4 ps in shift at slow (from `scan_in[7]`) (open) | `signoff run signoff/sce.toml` |
+| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 33,410 placed at the end (30,215 before the tree) | `signoff run signoff/sce_tile.toml` |
+| tile setup and hold | 0 ps at 1.0 GHz | setup +32.8 ps (slow), hold +11.5 ps, both modes | `signoff run signoff/sce_tile.toml` |
+| tile slew, capacitance | at most 0.32 ns | no pin over, worst 0.274 ns at slow (49 pins over, worst 0.415 ns, before the repair after global route) | `signoff run signoff/sce_tile.toml` |
+| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 2 h 8 min on 12 threads | `signoff run signoff/sce_tile.toml` |
+| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | mean arrival 259.1 ps, skew 96.2 ps (open); tree 196.4 to 307.5 ps in the slow view; port skew 20.7 ps; clock-pin slew 50.9 ps | `signoff run signoff/sce_tile.toml`, views of the same build |
+| tile utilization | 58% | 59.0% on the signed layout (core sized at 55%; 59.3% on the first routed tile) | `make check-utilization CHECK_DB=eco` |
+| tile IR drop | at most 1% | 0.246% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
+| tile power, busy window | | 2.238 mW (clock 1.218 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
+| top setup and hold | 0 ps at 1.0 GHz | commit 7aec848: setup +27.6 ps; hold -8.6 ps in func at fast (24 endpoints into `u_tile_5/disp_data`) and -30.4 ps in shift at slow (from `scan_in[7]`) (open) | `signoff run signoff/sce.toml` |
 | top slew, capacitance | at most 0.32 ns | met (was 5,168 pins over with `scan_en` as one net) | `signoff run signoff/sce.toml` |
 | top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers, LVS pass | `signoff run signoff/sce.toml` |
 | top IR drop | at most 2% | 1.025% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml` |
@@ -93,27 +101,32 @@ SRAMs rest on their typical-only views, so they are estimates.
 
 ## Open items
 
-* Clock insertion to the tiles' flops is 581 to 632 ps flat against the
-  cap of 595 ps, and the skew across the tiles 155.9 ps against 100. The
-  west half of the trunk arrives about 50 ps after the east half once
-  routed, and the tile's own tree spreads 105 ps against its share of 60.
-* The tile's Liberty views carry no wire parasitics
-  (flow/sce_tile/views.tcl extracts but never reads the result back). Their
-  clock-tree arcs give 146 to 224 ps where the tile's tree spans 196 to
-  308 ps on its sign-off parasitics, so the top's registers were balanced
-  about 65 ps early, and sign-off of the top, which reads the same views,
-  passes setup at the boundary where flat timing misses by 37.0 ps (and
-  hold by 50.9 ps at the fast corner).
-* The top's sign-off misses hold by 8.6 ps on 24 dispatch endpoints at the
-  fast corner and by 30.4 ps in shift from `scan_in[7]`, a path the flow
-  does not repair because its functional SDC cuts hold from `scan_in`.
-* Seven clock pins of the job feeder's `sequence_tile` registers see
-  76.7 ps of slew at the typical corner (at most 60).
-* The tile's `electrical` fails on 49 data pins over the 0.32 ns slew limit.
-  A scripted repair stage on the routed tile is being built and has not
-  finished a run.
-* Detailed routing of the tile takes about 3 hours on 9 threads; the top's
-  now takes 85 minutes on 10.
+* Clock insertion to the tiles' flops: flat timing of the routed top of
+  commit 7aec848 gave 581 to 632 ps against the cap of 595 ps, and 155.9 ps
+  of skew across the tiles against 100. On the signed tile's views the
+  trunk reaches the tile pins at 281 to 305 ps at global route (share 270;
+  the west half 20 to 25 ps late, on its root's run to the branch buffer),
+  and the tile's own tree takes 196.4 to 307.5 ps (share 260, skew 96.2 ps
+  against 60). The tile's gated subtrees behind ICGx1 gates are the main
+  cause inside the tile (runs/tile_clock.rst).
+* The top has not been routed or signed off against the signed tile. At
+  its global route the boundary misses setup by up to 33.6 ps (`core_up`
+  into the tiles' `core_rst_n`, 276 ps of slew at the pin). Its last
+  sign-off (commit 7aec848) missed hold by 8.6 ps on 24 dispatch endpoints
+  at the fast corner and by 30.4 ps in shift from `scan_in[7]`; the flow
+  now repairs hold from `scan_in`, which is not yet signed off.
+* Seven clock pins of the job feeder's `sequence_tile` registers saw
+  76.7 ps of slew at the typical corner (at most 60) in the last routed
+  top.
+* The ECO stage's routing of changed nets among held wires is not proven:
+  given 21 margin cells it stalled at 63 faults after six passes. On the
+  signed tile it had nothing to repair.
+* Detailed routing of the tile takes 2 hours 8 minutes on 12 threads (first
+  pass 13,401 faults, mostly M2 line-end keep-outs at the pins); the top's
+  took 85 minutes on 10.
+* `make signoff` from a clean checkout has not been run end to end; the
+  signed tile's stages and its sign-off run were run one by one on the
+  committed scripts, from an empty build folder.
 * The top's mutant draw catches 24 of 30 against 26 (signoff/pending gives
   the reason for each survivor).
 * The top's own flops are 89.3% behind clock gates; the engine as a whole
@@ -164,8 +177,9 @@ chain file cases. The top's floorplan stage adds about 3 minutes.
 | target | what it does |
 | --- | --- |
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make place-tile`, `scan-tile`, `cts-tile`, `grt-tile`, `route-tile`, `gds-tile` | the tile stage by stage, each from the last |
-| `make tile-views` | the tile's abstract and Liberty views, one corner a session, from the routed tile |
+| `make place-tile`, `scan-tile`, `cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `gds-tile` | the tile stage by stage, each from the last; `eco-tile` repairs the routed tile on its own extraction and routes what changed |
+| `make selftest-eco` | the ECO's closing check, seen failing on its layout with one net's wire removed |
+| `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics |
 | `make place-top` to `make gds-top` | the top's stages, on the tile's views |
 | `make signoff` | both levels to GDS, then `signoff run` on the tile and then the top |
 | `make checks`, `make flat-timing`, `make scan-shift` | the project's own checks on the final databases and sign-off runs |
@@ -174,6 +188,11 @@ chain file cases. The top's floorplan stage adds about 3 minutes.
 
 Each stage saves a database in `build/flow/LEVEL/` and is redone only when
 the content of its inputs or the settings it reads change.
+The route stages pin their thread count (tile 12, top 10), since the
+detailed router's result depends on it. The signed tile's other stages ran
+with `FLOW_THREADS` of 8 (floorplan to scan), 4 (tree and global route),
+12 (ECO) and 3 (views); its tree and global route gave the same figures
+at 3 threads.
 
 ## Hand-off views
 
