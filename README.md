@@ -96,7 +96,7 @@ typical-only views, so they are estimates.
 | channels between tiles | at most 12 um | 9.936 um between tiles, 5.5 um to the SRAMs | `make check-channels` on the routed top of commit 005a29d |
 | flops behind clock gates | at least 95% | 99.13% over the engine (tile 99.42%, top own 89.28%) | `make check-gated-flops CHECK_NETLIST=synth` |
 | SLVT share | at most 25% | 0% | `make check-slvt CHECK_NETLIST=synth` |
-| scan shift, both levels | every chain, with the vote and a broken chain | pass: the signed tile's 4 chains (1,763 to 1,764 flops) and its 6 bad cases; the top's 8 chains and `scan_mismatch[3]` alone with tile 3 broken on the routed top of commit 7aec848 | `make scan-shift-tile scan-shift-tile-cases` on the signed tile; `make scan-shift scan-shift-cases` on the routed levels of commit 005a29d and 7aec848 |
+| scan shift, both levels | every chain, with the vote and a broken chain | pass: the signed tile's 4 chains (1,763 to 1,764 flops) and its 6 bad cases; the top's 8 chains and `scan_mismatch[3]` alone with tile 3 broken, on the routed top of commit 005a29d | `make scan-shift-tile scan-shift-tile-cases` on the signed tile; `make scan-shift scan-shift-cases` on the routed levels of commit 005a29d |
 | four-state reset (R1) | no unknown control output | pass, 5 runs | `make check-four-state` |
 
 ## Open items
