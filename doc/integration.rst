@@ -84,10 +84,11 @@ registers against it.
 The specification allows at most 595 ps of insertion from the ``core_clk``
 pin to any tile flop at the slow corner with the 5% late derate, and 100 ps
 of skew among the tiles' flops. The plan shares the skew as 40 ps between
-tile pins and 60 ps inside a tile. On the top's global route with the new
-trunk (run top_grt_trunk) the trunk reaches the tile pins in 334 ps (309 ps
-in the east half), and with the tile's own tree at 146 to 224 ps from its
-Liberty view the latest tile flop comes to 586 ps.
+tile pins and 60 ps inside a tile. On the top's global route against the
+signed tile's views (run top_grt_full_reroute) the trunk reaches the tile
+pins at 281 to 305 ps (the east half first), and the tile's own tree takes
+196.4 to 307.5 ps in its slow view, so the latest tile flop comes to about
+643 ps with the derate, over the limit.
 
 The hand-off views of the layout of commit 005a29d, written by
 ``scripts/handoff.tcl`` on its sign-off SPEF, give these insertions at the
@@ -102,12 +103,11 @@ clock tree                              earliest        latest
 tile ``core_clk`` pin to its flops      196 ps          308 ps
 ======================================  ==============  ==============
 
-Note that the tile's own tree is longer here than in the 146 to 224 ps that
-the plan took from the flow's view. The flow's tile views carry no wire
-parasitics, because the session that writes them extracts but never hands
-the result to the timer (a session with no parasitics at all gives the same
-tree). With 308 ps inside the tile, 334 ps of trunk and the derate, the
-latest tile flop would come to about 674 ps, over the limit. On the routed
+The flow's tile views of that layout carried no wire parasitics, because
+the session that wrote them extracted but never handed the result to the
+timer, and gave the tile's tree as 146 to 224 ps. The views are now
+written on the tile's extraction, and those of the signed tile give 196.4
+to 307.5 ps at the slow corner, as flat timing does. On the routed
 layout of commit 005a29d, which still had the older tree, ``make
 flat-timing`` measured 564 to 771 ps of insertion and 312 ps of skew across
 the eight tiles. For ``fabric_clk`` the sign-off of the top
@@ -267,29 +267,30 @@ carry no derate and no source latency, and give the clock tree's insertion
 for each clock. Each view keeps only the arcs that its mode's constraints
 leave, so the chip's analysis of a mode should read the views of that mode.
 In the top's views each tile is timed by the flow's tile view that the
-top's sign-off read, which lacks wire parasitics (see Clocks). This touches
+top's sign-off read; for the layout of commit 005a29d that view lacked wire
+parasitics (see Clocks). This touches
 only the scan ports, since every stream port meets the top's own
 registers.
 
 Open items
 ==========
 
-These stand in the sign-off's open list, with figures from the runs of the
-layout of commit 005a29d:
+The tile of the flow of commit 9ca369c is signed off (SIGNOFF PASS); its
+views carry its extracted parasitics. The top is not signed off. Its last
+full sign-off (commit 7aec848) was built against the tile of commit
+005a29d, and the top has since been rebuilt only through global route
+against the signed tile. Open, with the run of each figure:
 
-* The tile fails ``electrical`` on 49 pins over the 0.32 ns slew limit (worst
-  0.415 ns), which the ECO after routing is meant to repair.
-* The top misses hold by 47.3 ps in func at the fast corner (101 endpoints,
-  the worst from a tile's result output into the collector) and by 50.6 ps
-  in shift at the slow corner, and setup by 8.3 ps on one path.
-* The top's ``scan_en`` drives 4,996 scan flops as one net behind one port
-  buffer, and 5,168 pins are over the slew limit.
-* ``fabric_clk`` port registers spread 130 ps about their mean, and 25 clock
-  pins of the reset synchronizers see 120 ps of slew (at most 60).
-* Tile insertion and skew miss 595 ps and 100 ps flat (771 ps and 312 ps).
+* Clock insertion: 581 to 632 ps flat on the routed top of commit 7aec848
+  (at most 595), 155.9 ps of skew across the tiles (at most 100); on the
+  signed tile's views the trunk reaches the tile pins at 281 to 305 ps at
+  global route and the tile's own tree takes up to 307.5 ps, with 96.2 ps
+  of skew inside the tile at its sign-off.
+* Hold at the top's last sign-off: -8.6 ps in func at the fast corner (24
+  dispatch endpoints into ``u_tile_5``) and -30.4 ps in shift at the slow
+  corner from ``scan_in[7]``; the flow now repairs hold from ``scan_in``.
+* Setup across the boundary at the top's global route: -33.6 ps from
+  ``core_up`` into the tiles' ``core_rst_n``.
+* Seven clock pins of the job feeder's ``sequence_tile`` registers saw
+  76.7 ps of slew (at most 60) at the top's last sign-off.
 * The top's mutant draw catches 24 of 30, against 26.
-
-That layout of the top also had two M4 spacing faults where stacked SRAMs
-abut. The top with the trunk stacks them 0.24 um apart and routed with no
-fault (commit 7aec848), and the row has left the open list. The flow's tile
-views without wire parasitics (see Clocks) are not on that list yet.
