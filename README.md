@@ -191,8 +191,9 @@ the content of its inputs or the settings it reads change.
 The route stages pin their thread count (tile 12, top 10), since the
 detailed router's result depends on it. The signed tile's other stages ran
 with `FLOW_THREADS` of 8 (floorplan to scan), 4 (tree and global route),
-12 (ECO) and 3 (views); its tree and global route gave the same figures
-at 3 threads.
+12 (ECO) and 3 (views). Global and detailed placement at 4 threads put
+every one of the 31,291 instances where 8 threads did, and the tree and
+global route gave the same figures at 3 threads.
 
 ## Hand-off views
 
