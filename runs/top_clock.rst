@@ -211,3 +211,7 @@ net carries 46.6 fF and reaches the pin with 276 ps of slew; it misses by
 33.6 ps against the tile's view, and four more such paths miss by 12 to
 23 ps. The flow's -577.1 ps is the scan bypass path from ``fabric_rst_n``
 described above. The top was not routed in this build.
+
+A detailed route of this top was started on 10 threads and stopped after
+its first pass (5,666 faults, against 5,580 for the top of commit
+7aec848), since it could not finish and be signed off within this build.
