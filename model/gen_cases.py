@@ -470,6 +470,45 @@ def case_stall(rng):
     return stimulus, verify
 
 
+FULL_TILES_KINDS = "CLCLCCLLLCLLLLLLLCCCLLLLLCCLC"
+FULL_TILES_RUNS = [(5, 19), (1, 8), (5, 1), (1, 10), (5, 1), (1, 11), (5, 4), (1, 7), (5, 18), (1, 1)]
+
+
+def case_full_tiles(rng):
+    # These runs of long and short jobs were found by a search on the RTL bench, and they reach
+    # tile 7 with two jobs only on exact cycles. Check the case on the bench again after any change.
+    config = standard_config()
+    config.step_shift = 20
+    config.thr_high = m.SAT_MAX
+    config.serif = [(side, side, 255) for side in range(20, 100, 10)]
+    config.assist = [(side + 20, side, 255) for side in range(20, 100, 10)]
+    stimulus = Stimulus()
+    stimulus.config(config)
+
+    shots = []
+    for k, kind in enumerate(FULL_TILES_KINDS):
+        if kind == "C":
+            shots.append(Shot(2000 + 1500 * k, 2000, 200, 200, 255))
+        else:
+            shots.append(Shot(2000 + 1500 * k, 2000, 80, 300, 255))
+    frame = Frame(shots, config)
+
+    # one decision with the background raised, five with none
+    decisions = [taken for taken, count in FULL_TILES_RUNS for _ in range(count)]
+    expect(len(decisions) == len(frame.jobs), "full_tiles: one run length a job")
+    for number, taken in enumerate(decisions):
+        frame.records[number] = lift((0,) * 8, 24 if taken == 1 else 0)
+        trace = []
+        frame.run(number, trace=trace)
+        expect(len(trace) == taken, f"full_tiles: job {number} takes {len(trace)} decisions, not {taken}")
+    stimulus.frame(frame)
+
+    def verify(engine):
+        expect([taken for _, taken in engine.frames[0].results] == decisions, "full_tiles decisions")
+
+    return stimulus, verify
+
+
 def leaky_window(frame, others, start):
     """Frame shots at counts start.., with other frames' shots at the counts around them."""
     window = {}
@@ -1136,6 +1175,7 @@ CASES = [
     ("review", case_review, 19),
     ("reset_tail", case_reset_tail, 20),
     ("tuned", case_tuned, 21),
+    ("full_tiles", case_full_tiles, 22),
 ]
 
 

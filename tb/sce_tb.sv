@@ -275,6 +275,8 @@ module sce_tb;
     $display("FIGURE small_frames_cycles_per_job %0.3f", cycles);
     restart();
     run_case("tuned", READY_HIGH, 100, 0, 0);
+    restart();
+    run_case("full_tiles", READY_HIGH, 100, 0, 0);
   endtask
 
   // One frame under two more tready patterns must still give the model's words
