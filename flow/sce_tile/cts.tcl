@@ -11,6 +11,17 @@ set_parasitic_model
 dont_use_cells
 estimate_parasitics -placement
 
+# Stronger clock gates
+set gate_master [[ord::get_db] findMaster $clock_gate_tree_cell]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        $inst swapMaster $gate_master
+        incr swapped
+    }
+}
+puts "clock gates: $swapped swapped to $clock_gate_tree_cell"
+
 build_clock_tree
 restitch_by_clock $out_dir/scan_chains.txt
 report_tree 4_tree

@@ -55,6 +55,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size 24
 set cluster_diameter 40
 set cts_options {}
+# Synthesis maps the clock gates to the kit's weakest gate (ICGx1, RVT).
+# Behind it each window slot's subtree spans most of the tile, and the
+# arrivals at global route spread over 152 ps. An LVT ICGx2 halves that.
+set clock_gate_tree_cell ICGx2_ASAP7_75t_L
 set hold_margin_ps 15
 
 # Routing: signals on M2 to M5, the clock on M4 and M5
@@ -131,7 +135,7 @@ set stages [dict create \
     cts       [dict create tool openroad script flow/sce_tile/cts.tcl after scan \
                    inputs [list flow/lib/cts.tcl flow/lib/scan.tcl $sdc(func)] \
                    settings [concat $common_settings clock_root_buffer clock_buffers \
-                             cluster_size cluster_diameter cts_options hold_margin_ps] \
+                             cluster_size cluster_diameter cts_options clock_gate_tree_cell hold_margin_ps] \
                    outputs {4_cts.odb scan_chains.txt}] \
     grt       [dict create tool openroad script flow/sce_tile/grt.tcl after cts \
                    inputs [list flow/lib/route.tcl $sdc(func)] \
