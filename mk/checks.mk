@@ -95,8 +95,10 @@ selftest-utilization:
 
 selftest-power:
 	mkdir -p $(SELFTEST_DIR)
-	! $(PYTHON) scripts/power_ratios.py --runs $(CASES)/power_ratios > $(SELFTEST_DIR)/power.log 2>&1
-	grep "POWER FAIL idle 15.26%" $(SELFTEST_DIR)/power.log
+	! $(PYTHON) scripts/power_ratios.py --runs $(CASES)/power_ratios/idle_share > $(SELFTEST_DIR)/power_idle_share.log 2>&1
+	grep "POWER FAIL idle 15.26%" $(SELFTEST_DIR)/power_idle_share.log
+	! $(PYTHON) scripts/power_ratios.py --runs $(CASES)/power_ratios/open_gate > $(SELFTEST_DIR)/power_open_gate.log 2>&1
+	grep "POWER FAIL g_tile_gate\[5\]\.u_gate\.u_clock_gate\.u_icg switches 1.2e-06 W idle" $(SELFTEST_DIR)/power_open_gate.log
 
 selftest-ir:
 	mkdir -p $(SELFTEST_DIR)

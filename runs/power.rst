@@ -47,6 +47,12 @@ cell, and the top's own RVT and LVT cells 0.010 mW. The script lists
 another 0.773 mW of leakage at the top outside the three cell flavours,
 which was not traced to its instances.
 
+``make check-power`` also requires every tile's root clock gate
+(``g_tile_gate[K].u_gate.u_clock_gate.u_icg``) to be closed in the idle
+run, which shows as no switching power on the gate, and to switch at full
+load. In the top runs sce_idle and sce, all eight gates have exactly 0 W of
+switching power when idle and 2.2 to 3.0 uW each at full load.
+
 The SRAM column is the specification's allowance per macro plus what the
 fakeram views give, which does not follow activity, and it stays out of
 the ratios. Every SRAM power figure is an estimate.

@@ -14,6 +14,7 @@ ACTIVITIES = {"full": "test=workload", "idle": "test=idle", "two_tile": "test=tw
 IDLE_MAX_PCT = 15.0
 TWO_TILE_MAX_PCT = 40.0
 BUSY_TILES = 2
+ROOT_GATES = [f"g_tile_gate[{tile}].u_gate.u_clock_gate.u_icg" for tile in range(8)]
 
 
 def leakage_by_vt(run):
@@ -37,6 +38,7 @@ def main():
         top_cells = {}
         tile_power = {}
         sram_power = {}
+        gate_switching = {}
         for (level, activity), run in runs.items():
             if run.top != level:
                 raise ReportError(f"{run.folder} is a run of {run.top}, not {level}")
@@ -51,10 +53,21 @@ def main():
             else:
                 # The top's macros are its SRAMs and the tiles, which count here with their own runs
                 top_cells[activity] = run.figure("power_mw") - run.figure("macro_power_mw") - run.figure("pad_power_mw")
-                tiles = sum(1 for row in run.instances() if row[1] == "sce_tile")
+                tiles = 0
+                gate_switching[activity] = {}
+                for instance, cell, _, switching, _, _ in run.instances():
+                    if cell == "sce_tile":
+                        tiles += 1
+                    elif instance in ROOT_GATES:
+                        gate_switching[activity][instance] = switching
                 if tiles == 0:
                     raise ReportError(f"{run.folder} holds no sce_tile")
                 sram_power[activity] = run.figure("macro_power_mw") - tiles * run.block_power("sce_tile")
+        for activity in ("full", "idle"):
+            missing = [gate for gate in ROOT_GATES if gate not in gate_switching[activity]]
+            if missing:
+                table = os.path.join(runs[("sce", activity)].folder, "power", "instances.tsv")
+                raise ReportError(f"{table} has no root clock gate {', '.join(missing)}")
         leakage = {level: leakage_by_vt(runs[(level, "full")]) for level in ("sce", "sce_tile")}
     except ReportError as error:
         print(f"POWER FAIL {error}")
@@ -89,12 +102,30 @@ def main():
         other = sum(watts for flavour, watts in table.items() if flavour not in ("R", "L", "SL"))
         print(f"{label:20} {1e3 * table['R']:9.4f} {1e3 * table['L']:9.4f} {1e3 * table['SL']:9.4f} {1e3 * other:9.4f}")
 
+    # root clock gates
+    # A closed gate's output clock does not toggle, so its switching power in
+    # the idle run must be exactly zero. Every gate must switch at full load,
+    # or a zero would also pass for a gate that the activity never reached.
+    print(f"{'root clock gate':40} {'idle switching W':>17} {'full switching W':>17}")
+    for gate in ROOT_GATES:
+        print(f"{gate:40} {gate_switching['idle'][gate]:17.3g} {gate_switching['full'][gate]:17.3g}")
+
     failed = []
     for activity, limit in (("idle", IDLE_MAX_PCT), ("two_tile", TWO_TILE_MAX_PCT)):
         share = 100.0 * engine[activity] / engine["full"]
         print(f"{activity} standard-cell power {share:.2f}% of full load, at most {limit}%")
         if share > limit:
             failed.append(f"{activity} {share:.2f}%")
+
+    closed = [gate for gate in ROOT_GATES if gate_switching["idle"][gate] == 0.0]
+    switching = [gate for gate in ROOT_GATES if gate_switching["full"][gate] > 0.0]
+    print(f"root clock gates closed in idle {len(closed)} of {len(ROOT_GATES)}, "
+          f"switching at full load {len(switching)} of {len(ROOT_GATES)}")
+    for gate in ROOT_GATES:
+        if gate not in closed:
+            failed.append(f"{gate} switches {gate_switching['idle'][gate]:.3g} W idle")
+        if gate not in switching:
+            failed.append(f"{gate} does not switch at full load")
     if failed:
         print(f"POWER FAIL {', '.join(failed)}")
         return 1
