@@ -55,4 +55,8 @@ top_grt_aim_earliest_m6,sce,groute,-577.3,-940.1,11.6,0,,86243.7,21896,3d010f6
 top_grt_leaf_moves,sce,groute,-559.5,-799.4,9.5,0,,86244.3,21893,10a3674
 top_grt_local_buffers,sce,groute,-576.0,-996.9,3.5,0,,86244.7,21896,202172c
 top_route_leaf_buffers,sce,signoff,20.2,0.0,-0.5,0,0,,,202172c
-top_eco_hold,sce,eco,20.2,0.0,2.2,,,,21897,706bc23
+top_eco_hold,sce,eco,20.2,0.0,2.2,,,,21897,ea89a92
+tile_grt_icgx2,sce_tile,groute,9.2,0.0,13.6,0,,,32796,55ede64
+tile_signoff_icgx2,sce_tile,signoff,35.1,0.0,13.4,0,0,5383.4,32796,55ede64
+top_grt_trunk_ndr,sce,groute,-594.6,-1233.8,-0.0,0,,86237.3,21859,bb4d087
+top_signoff_trunk_ndr,sce,signoff,37.2,0.0,8.6,0,18,,21860,bb4d087

@@ -109,3 +109,46 @@ The latest registers are still window slots (``slot_edges[1358]`` to
 threads ended with no fault after eight passes (12,518, 1,838, 1,436, 59,
 21, 9, 9 and 0) in 2 hours 13 minutes, about the time of the signed
 tile's route. Flat timing of this tile inside a top was not measured.
+
+The signed ICGx2 tile
+=====================
+
+The swap is now in the committed flow (commit 55ede64). The tile's
+layout through detailed route is the build above: its stage keys match
+the committed flow, so the stage runner took it as up to date, and the
+stages after it ran on main (``make eco-tile gds-tile tile-views``). The
+ECO stage found nothing to repair (setup +35.1 ps, hold +10.8 ps on the
+flow's extraction, no pin over the slew or capacitance limit).
+
+Clock-tree path arcs of the tile's Liberty views, read from the files:
+
+==========  ======================  ======================
+corner      signed tile (9ca369c)   ICGx2 tile (55ede64)
+==========  ======================  ======================
+slow        196.4 to 307.5 ps       185.4 to 266.8 ps
+typical     147.2 to 244.5 ps       140.4 to 198.6 ps
+fast        119.5 to 208.6 ps       113.7 to 162.1 ps
+==========  ======================  ======================
+
+``signoff run signoff/sce_tile.toml --record`` on this layout gave SIGNOFF
+PASS with 27 checks (figures in runs/signoff.csv):
+
+==================================  ===============  ===============
+figure, sign-off                    signed tile      ICGx2 tile
+==================================  ===============  ===============
+clock skew, slow                    96.2 ps          48.6 ps
+mean clock arrival, slow            259.1 ps         234.5 ps
+clock-pin slew                      50.9 ps          49.5 ps
+setup, slow                         +32.8 ps         +35.1 ps
+hold, fast                          +11.5 ps         +13.4 ps
+power, busy window                  2.238 mW         2.249 mW
+clock power                         1.218 mW         1.230 mW
+cells after the ECO                 33,410           32,796
+==================================  ===============  ===============
+
+``make check-utilization`` on the ECO layout gives 58.6% (59.0% on the
+signed tile of 9ca369c), within a point of the plan's 58%.
+
+The tile's skew is now within its 60 ps share and its mean arrival
+within the 260 ps share; the latest arc of the slow view (266.8 ps) is
+6.8 ps over the share.

@@ -394,3 +394,64 @@ for every trunk net, assigned in the top's tree stage. It was tried only
 as far as the tree stage (the rule is created and assigned without
 error) and is not committed yet; it goes in with the next top build,
 together with the tile's stronger gates.
+
+Top on the ICGx2 tile, trunk at double width and spacing
+========================================================
+
+The top was built again from its scan stage against the ICGx2 tile, with
+the trunk's rule of double width and spacing on M6 and M7 (flow of commit
+bb4d087). The tree stage inserted 2,106 hold buffers and global route 200
+more; detailed route on 10 threads ended with no fault after 86 minutes
+(5,748 faults after the first pass, 553, 225, then 8 and 0). The ECO stage
+added one buffer for a hold miss of -1.3 ps and rerouted two nets.
+
+The trunk's arrivals at the slow corner, on sign-off's SS parasitics of
+this layout, against the same read of the routed top of commit 202172c:
+
+=========================  ===================  ===================
+point                      202172c              bb4d087
+=========================  ===================  ===================
+branch buffer input, west  113.9 ps             106.4 ps
+branch buffer input, east  103.3 ps             102.0 ps
+west branch wire           26.5 fF              18.0 fF
+east branch wire           15.1 fF              15.4 fF
+tile pins, west            242.7 to 244.6 ps    221.9 to 223.6 ps
+tile pins, east            213.4 to 213.8 ps    211.2 to 211.4 ps
+=========================  ===================  ===================
+
+The west tiles are now 12 ps after the east ones, within the 40 ps share
+between tile pins, and every pin is inside the trunk's 270 ps share.
+
+``make flat-timing`` on the sign-off run of this layout passes in all four
+sessions. In func at the slow corner:
+
+==================================  ===============  ===============
+figure                              202172c          bb4d087
+==================================  ===============  ===============
+insertion to tile flops             564.7 to 595.8   498.0 to 510.5
+skew inside each tile               104.0 ps         52.7 ps
+skew across the tiles               135.2 ps         65.2 ps
+setup at the tile boundary          -5.1 ps          +12.5 ps
+setup, worst                        -5.1 ps          +12.5 ps
+hold at the tile boundary (fast)    +2.3 ps          +15.6 ps
+hold, worst (fast)                  -0.5 ps          +8.6 ps
+==================================  ===============  ===============
+
+``signoff run signoff/sce.toml --record`` on this layout gave SIGNOFF
+FAIL: 27 checks pass, mutants stays open on its pending row, and DRC
+fails on 18 markers of two rules that stock blocks never break:
+
+::
+
+    fail rule/M6.W.3: 16 of 'M6 vertical width may not be an even integer
+      multiple of its minimum width' at (389.68, 114.26) in sce, ...
+    fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer
+      multiple of its minimum width' at (299.86, 114.54) in sce, ...
+
+The M6 markers sit on the east branch net where it climbs to M6 at
+x = 389 um, y = 114 um, and the M7 ones on the trunk's run at x = 300 um,
+so the double width is illegal in ASAP7 on these layers. The rule now
+doubles the spacing only, which is what removes the coupling, and the
+top is being built again with it. Setup is +37.2 ps at slow and hold
++8.6 ps at fast in both modes, port skew 62.4 ps, clock-pin slew 33.9 ps,
+IR drop 1.025%, and 0 router faults.
