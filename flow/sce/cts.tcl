@@ -282,11 +282,12 @@ report_to 4_trunk.rpt {
     puts [format "gap before %.1f ps, after %.1f ps, %d delay buffers of %.1f ps" $first_gap $gap $stages $step]
 }
 
-# Trunk wires at double width and spacing
+# Trunk wires at double spacing
 # Routed at the default rule, the west half's runs on M6 picked up 26.5 fF
 # of wire against the east's 15.1 fF over the same 155 um, mostly coupling,
-# and reached its tiles 30 ps after the east's.
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# and reached its tiles 30 ps after the east's. The width stays at the
+# minimum, because ASAP7 forbids M6 and M7 wires at an even multiple of it.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [$block getNets] {
     if {[string match clock_trunk*_out [$net getName]] || [string match clock_delay_trunk* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
