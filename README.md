@@ -26,48 +26,46 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
 gives SIGNOFF PASS (27 checks) on the tile built by the flow of commit
-9ca369c, recorded in [runs/signoff.csv](runs/signoff.csv). The top `sce`
+55ede64, recorded in [runs/signoff.csv](runs/signoff.csv). The top `sce`
 is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
 freeze section). The RTL, reference model and testbench are complete at
 full size and agree bit for bit, and the benches cover every line and
 branch of both levels.
 
-This build of the tile ([runs/tile_closure.rst](runs/tile_closure.rst))
-repairs slew and capacitance again on the global route's parasitics, which
-took the 49 slew misses of the first routed tile to none (worst 0.274 ns
-against 0.32 ns); it has a scripted ECO stage on the routed database,
-which found nothing to repair on this layout; its detailed route ran in
-2 hours 8 minutes on 12 threads with no fault; and its Liberty views are
-now written on its extracted parasitics (slow view: the tile's tree at
-196.4 to 307.5 ps, where the views without parasitics gave 146 to
-224 ps). The route stages pin their thread count, so that `make` rebuilds
-this layout.
+The tile's clock gates are now the kit's ICGx2 in LVT, swapped in ahead of
+the tree builder. Behind the ICGx1 gates that synthesis picks, one gate's
+subtree spanned most of the tile. With the stronger gate the tile's skew
+fell from 96.2 to 48.6 ps (share 60) and its slow view's tree from 196.4
+to 307.5 ps to 185.4 to 266.8 ps
+([runs/tile_clock.rst](runs/tile_clock.rst)). The tile still repairs slew
+and capacitance on the global route's parasitics, has a scripted ECO stage
+on the routed database (nothing to repair on this layout), and writes its
+Liberty views on its extracted parasitics
+([runs/tile_closure.rst](runs/tile_closure.rst)).
 
-The top is routed against the signed tile and is not signed off. It was
-built by the flow of commit 202172c, and its sign-off run
-(`signoff run signoff/sce.toml --record`, [runs/top_clock.rst](runs/top_clock.rst))
-gave SIGNOFF FAIL with 25 checks passed, two open and two failed. Setup
-is met at every corner and mode (+20.2 ps), and hold misses by 0.5 ps on
-one scan link at the fast corner (one of 11,563 endpoints). The mutant
-draw catches 24 of 30 against 26, and five of the six survivors change
-nothing at the ports. The clock and levels checks passed every item and
-failed only because signoff/pending still listed their misses, which this
-build removed; those two rows are now gone, and the run was not repeated. The top's clock changed in three ways. The global router keeps
-the trunk and the other clock nets above the leaves on M6 and M7. The
-top's flops aim at the tiles' earliest flops. Leaf buffers that the tree
-builder left far from their registers are moved to them, or the registers
-get a local buffer. At global route the tile pins see the clock at 273 to
-277 ps (share 270), and the worst clock-pin slew at the typical corner
-fell from 138 to 43 ps. The tile's own tree still takes up to 307.5 ps
-(share 260), so the latest tile flop comes to about 614 ps with the derate
-against 595 ps. Stronger clock gates in the tile take 105 ps off its
-latest register at global route ([runs/tile_clock.rst](runs/tile_clock.rst)),
-and they go into the next tile build.
+The top was built again on that tile by the flow of commit bb4d087, with
+a rule of double width and spacing on the hand-built trunk's M6 and M7
+wires. Routed without a rule, the west half's wires picked up extra
+coupling and its tiles saw the clock 30 ps after the east's. With the
+rule the west tiles are 12 ps behind. `make flat-timing` on this layout
+passes in all four sessions: insertion to the tiles' flops 498.0 to
+510.5 ps (at most 595), skew 52.7 ps inside each tile and 65.2 ps across
+them (at most 100), and setup +12.5 ps at the tile boundary
+([runs/top_clock.rst](runs/top_clock.rst)). Its sign-off run
+(`signoff run signoff/sce.toml --record`) gave SIGNOFF FAIL with 27
+checks passed. Setup is +37.2 ps and hold +8.6 ps at every corner and
+mode, and routing, LVS, IR, clocks and electrical pass. DRC failed on 18
+markers where the trunk's double-width wires break ASAP7's rule against
+M6 and M7 widths at an even multiple of the minimum. The rule now doubles
+the spacing only. The top built with it (commit after bb4d087) had not
+finished its detailed route at this writing, so it is neither signed nor
+recorded. The mutants check stays open (25 of 30 against 26, pending row
+in signoff/pending, reason starting with 'tool:').
 
 Figures below name the run or command that made them. The tile's sign-off
 figures come from `signoff run signoff/sce_tile.toml --record` on the
-layout of the flow of commit 9ca369c, and the top's from `signoff run
-signoff/sce.toml --record` on the layout of the flow of commit 202172c,
+layout of the flow of commit 55ede64, and the top's from `signoff run
+signoff/sce.toml --record` on the layout of the flow of commit bb4d087,
 built against that tile. Paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -75,29 +73,29 @@ typical-only views, so they are estimates.
 | --- | --- | --- | --- |
 | throughput, workload | at most 16.0 core cycles a corner | 10.50 (`N_EVAL` = 1) | `signoff run signoff/sce_tile.toml`, bench figure |
 | bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word | `signoff run`, both levels |
-| gate-level runs, both levels | pass from three random starts and all ones | tile 24 of 24; top 24 of 24 after the bench's assertions wait for the power-on reset (0 of 24 before) | `signoff run`, tile; `signoff run --only gatesim`, top, commit 3033f74 |
+| gate-level runs, both levels | pass from three random starts and all ones | tile 24 of 24; top 24 of 24 | `signoff run`, both levels |
 | coverage, lines and branches | at least 90% | 100% at both levels, one exclusion at the top (99.86% without it) | `signoff run`, both levels |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 24 of 30 (open, see signoff/pending), 19 of 20 in control | `signoff run signoff/sce.toml` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 25 of 30 (open, pending row starting with 'tool:'), 19 of 20 in control | `signoff run signoff/sce.toml` |
 | mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run signoff/sce_tile.toml` |
-| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 33,410 placed at the end (30,215 before the tree) | `signoff run signoff/sce_tile.toml` |
-| tile setup and hold | 0 ps at 1.0 GHz | setup +32.8 ps (slow), hold +11.5 ps, both modes | `signoff run signoff/sce_tile.toml` |
-| tile slew, capacitance | at most 0.32 ns | no pin over, worst 0.274 ns at slow (49 pins over, worst 0.415 ns, before the repair after global route) | `signoff run signoff/sce_tile.toml` |
-| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 2 h 8 min on 12 threads | `signoff run signoff/sce_tile.toml` |
-| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | mean arrival 259.1 ps, skew 96.2 ps (open); tree 196.4 to 307.5 ps in the slow view; port skew 20.7 ps; clock-pin slew 50.9 ps | `signoff run signoff/sce_tile.toml`, views of the same build |
-| tile utilization | 58% | 59.0% on the signed layout (core sized at 55%; 59.3% on the first routed tile) | `make check-utilization CHECK_DB=eco` |
-| tile IR drop | at most 1% | 0.246% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
-| tile power, busy window | | 2.238 mW (clock 1.218 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
-| top setup and hold | 0 ps at 1.0 GHz | setup +20.2 ps, hold +2.2 ps at fast in func and shift, on the ECO layout of commit ea89a92 (`--only timing`; the full run on the routed top before the ECO had hold -0.5 ps on one scan link) | `signoff run signoff/sce.toml --only timing` |
-| top slew, capacitance | at most 0.32 ns | met (was 5,168 pins over with `scan_en` as one net) | `signoff run signoff/sce.toml` |
-| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers, LVS pass; detailed route 76 min on 10 threads | `signoff run signoff/sce.toml` |
+| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 32,796 placed at the end | `signoff run signoff/sce_tile.toml` |
+| tile setup and hold | 0 ps at 1.0 GHz | setup +35.1 ps (slow), hold +13.4 ps, both modes | `signoff run signoff/sce_tile.toml` |
+| tile slew, capacitance | at most 0.32 ns | no pin over (62.2 ps of slew margin on the flow's own extraction) | `signoff run signoff/sce_tile.toml`; ECO stage report |
+| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 2 h 13 min on 12 threads | `signoff run signoff/sce_tile.toml` |
+| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | mean arrival 234.5 ps, skew 48.6 ps; tree 185.4 to 266.8 ps in the slow view; port skew 18.8 ps; clock-pin slew 49.5 ps | `signoff run signoff/sce_tile.toml`, views of the same build |
+| tile utilization | 58% | 58.6% on the signed layout (core sized at 55%) | `make check-utilization CHECK_DB=eco` |
+| tile IR drop | at most 1% | 0.221% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
+| tile power, busy window | | 2.249 mW (clock 1.230 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
+| top setup and hold | 0 ps at 1.0 GHz | setup +37.2 ps (slow), hold +8.6 ps (fast), both modes | `signoff run signoff/sce.toml` |
+| top slew, capacitance | at most 0.32 ns | met | `signoff run signoff/sce.toml` |
+| top routing, DRC, LVS | clean | 0 router faults, LVS pass; DRC 18 markers (M6.W.3 and M7.W.3 on the trunk's double-width wires; open, see Status); detailed route 86 min on 10 threads | `signoff run signoff/sce.toml` |
 | top IR drop | at most 2% | 1.025% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml` |
-| top power, busy window | | 61.71 mW, of which 58.03 mW in the tiles' and SRAMs' macro power (SRAMs are estimates) and 2.10 mW clock | `signoff run signoff/sce.toml` |
+| top power, busy window | | 61.77 mW, of which 58.11 mW in the tiles' and SRAMs' macro power (SRAMs are estimates) and 2.08 mW clock | `signoff run signoff/sce.toml` |
 | outline | tile at most 9,800 um2, top at most 159,000 um2 | tile 9,641 um2, top 142,283 um2 | `signoff run`, both levels |
-| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 11.94%, two tiles 34.06% (engine 21.585, 2.578 and 7.352 mW) | `make check-power` on the six power runs of the signed tile and the top of commit 202172c |
-| flat timing, both modes and corners | 0 ps | func: setup -5.1 ps at the tile boundary (1 endpoint; +32.8 ps inside the tiles, +20.2 ps in the top), hold -0.5 ps in the top at fast (+2.3 ps at the boundary) (open); the shift sessions were not finished in this build | `make flat-timing` on the top of commit 202172c |
-| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 564.7 to 595.8 ps (tiles 1 and 5 over by 0.7 and 0.8 ps), skew 135.2 ps across the tiles and 104.0 ps inside each (open); 581 to 632 ps and 155.9 ps on the top of commit 7aec848 | `make flat-timing` on the top of commit 202172c |
-| top clocks | port skew at most 100 ps, clock slew 60 ps | port skew 44.8 ps, clock-pin slew 43.8 ps at worst (76.7 ps on 7 pins before the leaf buffers were moved) | `signoff run signoff/sce.toml` |
-| SRAM read at 330 ps (R10) | reported | +536.8 ps setup slack at 330 ps, +627.0 ps at the sign-off view (estimates) | `make flat-timing` on the top of commit 7aec848 |
+| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 11.82%, two tiles 34.03% (engine 21.647, 2.560 and 7.367 mW); every root gate closed in idle | `make check-power` on the six power runs of the tile of 55ede64 and the top of bb4d087 |
+| flat timing, both modes and corners | 0 ps | pass in all four sessions: func setup +12.5 ps (tile boundary), hold +8.6 ps (fast, top) | `make flat-timing` on the top of commit bb4d087 |
+| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 498.0 to 510.5 ps, skew 65.2 ps across the tiles and 52.7 ps inside each (564.7 to 595.8 ps and 135.2 ps on the top of commit 202172c) | `make flat-timing` on the top of commit bb4d087 |
+| top clocks | port skew at most 100 ps, clock slew 60 ps | port skew 62.4 ps, clock-pin slew 33.9 ps at worst | `signoff run signoff/sce.toml` |
+| SRAM read at 330 ps (R10) | reported | +520.6 ps setup slack at 330 ps, +610.8 ps at the sign-off view (estimates) | `make flat-timing` on the top of commit bb4d087 |
 | floorplan targets (pin edges and layers, macro orientation and row, keep-outs, routing layers) | as in the plan's Floorplan section | clean: top floorplan (170 ports, 14 macros), tile at global placement | `make check-floorplan-top`, `make check-floorplan-tile` |
 | channels between tiles | at most 12 um | 9.936 um between tiles, 5.5 um to the SRAMs | `make check-channels` on the routed top of commit 005a29d |
 | flops behind clock gates | at least 95% | 99.13% over the engine (tile 99.42%, top own 89.28%) | `make check-gated-flops CHECK_NETLIST=synth` |
@@ -107,46 +105,39 @@ typical-only views, so they are estimates.
 
 ## Open items
 
-* Clock insertion to the tiles' flops: at the top's global route the
-  trunk reaches the tile pins at 273 to 277 ps (share 270), and the tile's
-  own tree takes 196.4 to 307.5 ps (share 260, skew 96.2 ps against 60),
-  about 614 ps to the latest tile flop with the derate against 595 ps.
-  Flat timing of the routed top reads 564.7 to 595.8 ps (tiles 1 and 5 are
-  0.7 and 0.8 ps over) and 135.2 ps of skew across the tiles, 104.0 ps
-  inside each. The tile's gated subtrees behind ICGx1 gates are the main
-  cause inside the tile (runs/tile_clock.rst).
-* Flat timing finds one boundary setup miss of 5.1 ps at the slow corner,
-  which the top's sign-off, on the tile's views, reads as met.
-* Top hold: the scan link that missed by 0.5 ps at the fast corner
-  (`u_bg_buf.bank_write_data[82]` into the SI pin of
-  `background_write_data[58]`) gets one buffer from the top's new ECO stage
-  (`make eco-top`, runs/top_eco.rst). Sign-off's timing, routing, placement
-  and equivalence checks pass on the ECO layout; its full run (DRC, LVS,
-  bench on the netlist, power, IR) was not repeated on it.
-* Two clock fixes are measured but not yet in the committed flow: ICGx2
-  gates in the tile (spread at global route 66.5 ps, was 152.5, routed with
-  no fault) and a double width and spacing rule on the top's trunk nets,
-  whose missing rule makes the west tiles 30 ps late once routed
-  (runs/tile_clock.rst, runs/top_clock.rst). They need a tile and top
-  rebuild with views and sign-off.
-* The top's sign-off run failed the clock and levels checks only on their
-  stale pending rows (every other item passed). The rows are removed, and
-  the run has not been repeated.
-* The ECO stage's routing of changed nets among held wires is not proven:
-  given 21 margin cells it stalled at 63 faults after six passes. On the
-  signed tile it had nothing to repair.
-* Detailed routing of the tile takes 2 hours 8 minutes on 12 threads (first
-  pass 13,401 faults, mostly M2 line-end keep-outs at the pins); the top's
-  took 76 minutes on 10 (first pass 5,281 faults, mostly the same kind in
-  the spine).
-* `make signoff` from a clean checkout has not been run end to end; the
-  signed tile's stages and its sign-off run were run one by one on the
-  committed scripts, from an empty build folder.
-* The top's mutant draw catches 24 of 30 against 26. Of the six survivors,
-  two only hold a tile's root clock gate open and three change no output,
-  so tests at the ports can reach at most 25 (signoff/pending gives each
-  reason). The one left, tile 7's free flag stuck at 1, is reached by no
-  bench run or generated traffic so far.
+* Top DRC: the trunk's double-width wires of commit bb4d087 break ASAP7's
+  M6.W.3 and M7.W.3 rules (18 markers). The committed rule doubles the
+  spacing only (commit 346ade6). The top built with it had not finished
+  its detailed route when this was written, so its DRC, timing, flat
+  timing and sign-off are not yet run. The sign-off figures in the table
+  are of the bb4d087 layout.
+* Top scan shift was not run on the bb4d087 layout: its chain file was
+  overwritten by the rebuild's tree stage before the run, and
+  `make scan-shift` stopped on the mismatch (chain 4, flop 28). The
+  tile's 4 chains pass on the signed tile. The scan shift row gives the
+  last top run (commit 005a29d).
+* The top's mutant draw catches 25 of 30 against 26. The full_tiles case
+  now catches tile 7's free flag. Sign-off's proofs stop at fixed CPU
+  limits that its patience setting does not raise, so the five survivors
+  (two hold a root clock gate open, three change no output by our
+  reading) are never replaced. The pending row starts with 'tool:', and
+  `make check-power` stands in for the two root-gate survivors by
+  requiring every root gate closed in the idle run.
+* The tile's slow view has its latest clock arc at 266.8 ps against the
+  260 ps share. The flat insertion of 510.5 ps leaves 84.5 ps to the cap.
+* The ECO stage's routing of changed nets among held wires is not proven
+  on a large change: given 21 margin cells it stalled at 63 faults after
+  six passes.
+* Detailed routing takes 2 hours 13 minutes for the tile on 12 threads
+  (first pass 12,518 faults, mostly M2 line-end keep-outs at the pins) and
+  86 minutes for the top on 10 (first pass 5,748). A clean `make signoff`
+  therefore takes longer than one working session.
+* `make signoff` from a clean checkout has not been run end to end. The
+  signed tile's stages ran on main from the committed scripts, with its
+  stages up to detailed route taken from a build of the same flow.
+* In the two-tile power run the root gates of the six empty tiles still
+  switch at about 3% of a busy gate's power. The broadcast beats that
+  every tile takes were not confirmed as the cause.
 * The top's own flops are 89.3% behind clock gates; the engine as a whole
   is at 99.1%.
 * The output ring stands beside the middle of the spine instead of at the
