@@ -84,11 +84,14 @@ registers against it.
 The specification allows at most 595 ps of insertion from the ``core_clk``
 pin to any tile flop at the slow corner with the 5% late derate, and 100 ps
 of skew among the tiles' flops. The plan shares the skew as 40 ps between
-tile pins and 60 ps inside a tile. On the top's global route against the
-signed tile's views (run top_grt_local_buffers) the trunk reaches the
-eight tile pins at 273 to 277 ps, and the tile's own tree takes 196.4 to
-307.5 ps in its slow view, so the latest tile flop comes to about 614 ps
-with the derate, over the limit.
+tile pins and 60 ps inside a tile. On the routed top of commit bb4d087,
+``make flat-timing`` gives 498.0 to 510.5 ps of insertion to the tiles'
+flops and 65.2 ps of skew across them at the slow corner, with the
+derate (runs/top_clock.rst). The trunk reaches the tile pins at 211.2 to
+223.6 ps, and the tile's own tree takes 185.4 to 266.8 ps in the slow
+view of the signed tile (commit 55ede64), which has 48.6 ps of skew at
+its sign-off. That layout fails DRC on the trunk's wires, and the layout
+with the corrected trunk rule has not been timed yet.
 
 The hand-off views of the layout of commit 005a29d, written by
 ``scripts/handoff.tcl`` on its sign-off SPEF, give these insertions at the
@@ -183,9 +186,9 @@ gives:
 ===========  ========  =========  ========
 level        drop      drop       share
 ===========  ========  =========  ========
-sce_tile     0.244%    1.711 mV   1.0%
-sce          1.025%    7.178 mV   2.0%
-together     1.270%               3.0%
+sce_tile     0.221%    1.548 mV   1.0%
+sce          1.025%    7.175 mV   2.0%
+together     1.246%               3.0%
 ===========  ========  =========  ========
 
 The top's drop counts each SRAM at the specification's 5 mW (256x64) or
@@ -195,23 +198,25 @@ The power in each state comes from ``make check-power`` on six power runs:
 the full sign-off runs build/signoff/sce and build/signoff/sce_tile on the
 workload's busy window, and the runs sce_idle, sce_two_tile, sce_tile_idle
 and sce_tile_two_tile beside them, on the idle and two-tile windows
-(``-D activity=... -D window=...``), on the signed tile and the routed
-top of the flow of commit 202172c (runs/power.rst). The SRAM column is the specification's allowance per macro, which
+(``-D activity=... -D window=...``), on the signed tile of commit 55ede64
+and the routed top of the flow of commit bb4d087 (runs/power.rst). The SRAM column is the specification's allowance per macro, which
 does not follow activity, so it is an estimate.
 
 ===========  ==============  ==========  ==================  ===================
 state        top own cells   one tile    engine std cells    SRAMs (estimate)
 ===========  ==============  ==========  ==================  ===================
-full load    3.680 mW        2.238 mW    21.585 mW           40.121 mW
-idle         2.412 mW        0.021 mW    2.578 mW            38.775 mW
-two tiles    2.550 mW        0.600 mW    7.352 mW            38.940 mW
+full load    3.657 mW        2.249 mW    21.647 mW           40.118 mW
+idle         2.390 mW        0.021 mW    2.560 mW            38.772 mW
+two tiles    2.529 mW        0.605 mW    7.367 mW            38.937 mW
 ===========  ==============  ==========  ==================  ===================
 
-The engine's standard cells therefore draw 11.94% of full load when idle
-and 34.06% with two tiles busy, against 15% and 40%. The two-tile figure
+The engine's standard cells therefore draw 11.82% of full load when idle
+and 34.03% with two tiles busy, against 15% and 40%. The two-tile figure
 counts all eight tiles at the busy tile's power. With tiles 2 to 7 at the
-idle tile's power it would be 3.875 mW. The sign-off of the top gives
-61.7 mW in all at full load, 58.0 mW of it in the tiles and SRAMs.
+idle tile's power it would be 3.865 mW. The sign-off of the top gives
+61.8 mW in all at full load, 58.1 mW of it in the tiles and SRAMs. In the
+idle run every tile's root clock gate carries no switching power, so the
+eight gates are closed.
 
 SRAMs
 =====
@@ -222,8 +227,8 @@ Their Liberty views exist only at the typical corner and give a 218 ps read.
 Because the kit's cells are about 1.45 times slower at SS, the SRAM paths
 are designed for a 330 ps read, and read data is registered beside each
 macro. Sign-off times their arcs with a 10% derate. With the read at 330 ps,
-``make flat-timing`` left +503.0 ps of setup slack on the SRAM read paths of
-the layout of commit 005a29d. Every SRAM timing and power figure rests on
+``make flat-timing`` left +520.6 ps of setup slack on the SRAM read paths of
+the layout of commit bb4d087. Every SRAM timing and power figure rests on
 these views and is an estimate.
 
 Hand-off views
@@ -275,22 +280,13 @@ registers.
 Open items
 ==========
 
-The tile of the flow of commit 9ca369c is signed off (SIGNOFF PASS); its
+The tile of the flow of commit 55ede64 is signed off (SIGNOFF PASS); its
 views carry its extracted parasitics. The top is not signed off. Its last
-full sign-off (commit 7aec848) was built against the tile of commit
-005a29d, and the top has since been rebuilt only through global route
-against the signed tile. Open, with the run of each figure:
+full sign-off (flow of commit bb4d087, on the signed tile) passed 27
+checks, with setup +37.2 ps and hold +8.6 ps at every corner and mode.
+Open, with the run of each figure:
 
-* Clock insertion: 581 to 632 ps flat on the routed top of commit 7aec848
-  (at most 595), 155.9 ps of skew across the tiles (at most 100); on the
-  signed tile's views the trunk reaches the tile pins at 281 to 305 ps at
-  global route and the tile's own tree takes up to 307.5 ps, with 96.2 ps
-  of skew inside the tile at its sign-off.
-* Hold at the top's last sign-off: -8.6 ps in func at the fast corner (24
-  dispatch endpoints into ``u_tile_5``) and -30.4 ps in shift at the slow
-  corner from ``scan_in[7]``; the flow now repairs hold from ``scan_in``.
-* Setup across the boundary at the top's global route: -33.6 ps from
-  ``core_up`` into the tiles' ``core_rst_n``.
-* Seven clock pins of the job feeder's ``sequence_tile`` registers saw
-  76.7 ps of slew (at most 60) at the top's last sign-off.
-* The top's mutant draw catches 24 of 30, against 26.
+* DRC on that layout: 18 markers of ASAP7's M6.W.3 and M7.W.3 rules on the
+  trunk's double-width wires. The trunk's rule now doubles the spacing
+  only. The top built with it has not been signed off or timed flat.
+* The top's mutant draw catches 25 of 30, against 26 (signoff/pending).

@@ -702,13 +702,17 @@ Clock insertion and skew
 The insertion cap of 595 ps to any tile flop, at the slow corner with the 5%
 late derate, is shared as 270 ps at the top (port to tile pin) and 260 ps
 inside the tile, 557 ps with the derate. The skew limit of 100 ps is shared
-as 40 ps between tile pins and 60 ps inside a tile. The trunk now reaches
-the tile pins at 273 to 277 ps at global route, within 4 ps of each other
-and a few picoseconds over its share. The tile's own tree takes 196 to
-308 ps from its pin (its slow view, written on its extracted parasitics,
-and flat timing agree on it), so the tile is the larger miss. There the
-window's gated subtrees behind the kit's weakest clock gate span most of
-the tile (runs/tile_clock.rst).
+as 40 ps between tile pins and 60 ps inside a tile. On the routed top of
+commit bb4d087 the trunk reaches the tile pins at 211 to 224 ps, and the
+tile's own tree takes 185 to 267 ps from its pin in its slow view, with
+48.6 ps of skew. Flat timing gives 498 to 511 ps of insertion to the
+tiles' flops and 65 ps of skew across them (runs/top_clock.rst).
+
+Inside the tile every clock gate is the kit's ICGx2 in LVT. Synthesis maps
+the gates to the weakest ICGx1 in RVT, and behind it one window slot's
+subtree spanned most of the tile and the tile's flops spread over 152 ps
+at global route. The tree stage swaps the gates before the tree is built
+(runs/tile_clock.rst).
 
 At the top, ``core_clk`` reaches the tiles through a trunk built by hand
 (flow/sce/cts.tcl), and the top's own registers through the tree builder.
@@ -719,7 +723,12 @@ between two tile columns. Each branch drives 78 um to the buffer of a
 column, which feeds the gates of the north and the south tile 47 um away.
 Every gate therefore sees the same buffers and the same wire. The gates
 are LVT ICGx2 cells fixed beside the pins. The global router keeps every
-clock net that drives no register on M6 and M7, the trunk included. From
+clock net that drives no register on M6 and M7, the trunk included. The
+trunk's nets carry a rule of double spacing on M6 and M7. Without it the
+router put signal wires beside the west half's runs, which then had 26.5
+fF of wire against the east's 15.1 fF and reached their tiles 30 ps
+later. ASAP7 forbids M6 and M7 wires at an even multiple of the minimum
+width, so the rule leaves the width alone. From
 M4 it had put most of the west half on M4, and the west tiles saw the
 clock 20 to 25 ps after the east ones. Placed by the tool next to their
 enable logic instead, the gates had driven up to 230 um to the pins, and
@@ -744,7 +753,7 @@ The tree builder never sees the tile gates: they leave ``core_clk`` while it
 builds the top's trees, since it would otherwise pad the top's registers up
 to the tiles' insertion that it reads from their views. Afterwards the
 top's own registers are aimed at the tiles' earliest flops (tile pin plus
-the least of the tile's own insertion in its slow view, 196.4 ps for the
+the least of the tile's own insertion in its slow view, 185.4 ps for the
 signed tile). Delay buffers go ahead of whichever side is earlier until
 the two are within half a buffer. The earliest flops are the aim, not the
 middle, because the paths into a tile carry the long spine wires (the
