@@ -57,7 +57,7 @@ checks passed. Setup is +37.2 ps and hold +8.6 ps at every corner and
 mode, and routing, LVS, IR, clocks and electrical pass. DRC failed on 18
 markers where the trunk's double-width wires break ASAP7's rule against
 M6 and M7 widths at an even multiple of the minimum. The rule now doubles
-the spacing only. The top built with it (commit after bb4d087) had not
+the spacing only. The top built with it (commit 346ade6) had not
 finished its detailed route at this writing, so it is neither signed nor
 recorded. The mutants check stays open (25 of 30 against 26, pending row
 in signoff/pending, reason starting with 'tool:').
