@@ -450,11 +450,13 @@ fails on 18 markers of two rules that stock blocks never break:
 
 The M6 markers sit on the east branch net where it climbs to M6 at
 x = 389 um, y = 114 um, and the M7 ones on the trunk's run at x = 300 um,
-so the double width is illegal in ASAP7 on these layers. The rule now
-doubles the spacing only, which keeps signal wires away from the trunk
-as before (commit 346ade6). The top built with it gives hold +13.6 ps at
-global route (tree stage and global route as in the build above); its
-detailed route had finished its first pass with 5,568 faults when this
-record was written, and nothing after that stage has run on it. Setup is +37.2 ps at slow and hold
-+8.6 ps at fast in both modes, port skew 62.4 ps, clock-pin slew 33.9 ps,
-IR drop 1.025%, and 0 router faults.
+so the double width is illegal in ASAP7 on these layers. Otherwise the
+run gives setup +37.2 ps at slow and hold +8.6 ps at fast in both modes,
+port skew 62.4 ps, clock-pin slew 33.9 ps, IR drop 1.025%, and 0 router
+faults.
+
+The rule now doubles the spacing only (commit 346ade6), which still keeps
+signal wires off the trunk's tracks. The top built with it gives hold
++13.6 ps at global route. Its detailed route had finished its first pass
+with 5,568 faults when this record was written, and nothing after that
+stage has run on it.
