@@ -60,3 +60,4 @@ tile_grt_icgx2,sce_tile,groute,9.2,0.0,13.6,0,,,32796,55ede64
 tile_signoff_icgx2,sce_tile,signoff,35.1,0.0,13.4,0,0,5383.4,32796,55ede64
 top_grt_trunk_ndr,sce,groute,-594.6,-1233.8,-0.0,0,,86237.3,21859,bb4d087
 top_signoff_trunk_ndr,sce,signoff,37.2,0.0,8.6,0,18,,21860,bb4d087
+top_eco_trunk_spacing,sce,eco,,,7.7,,,,21707,346ade6

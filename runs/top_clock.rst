@@ -457,6 +457,9 @@ faults.
 
 The rule now doubles the spacing only (commit 346ade6), which still keeps
 signal wires off the trunk's tracks. The top built with it gives hold
-+13.6 ps at global route. Its detailed route had finished its first pass
-with 5,568 faults when this record was written, and nothing after that
-stage has run on it.
++13.6 ps at global route. Detailed route on 10 threads ended with no
+fault after 91 minutes (5,568 faults after the first pass), and the ECO
+stage found nothing to repair (hold +7.7 ps on the flow's extraction).
+On that extraction the tile pins see the clock at 209.6 to 222.1 ps.
+``make scan-shift scan-shift-cases`` passes on it (8 chains, 4 bad cases).
+Its sign-off run and flat timing have not been run.

@@ -57,9 +57,8 @@ checks passed. Setup is +37.2 ps and hold +8.6 ps at every corner and
 mode, and routing, LVS, IR, clocks and electrical pass. DRC failed on 18
 markers where the trunk's double-width wires break ASAP7's rule against
 M6 and M7 widths at an even multiple of the minimum. The rule now doubles
-the spacing only. The top built with it (commit 346ade6) had not
-finished its detailed route at this writing, so it is neither signed nor
-recorded. The mutants check stays open (25 of 30 against 26, pending row
+the spacing only. The top built with it (commit 346ade6) is routed and
+passes scan shift, but it is neither signed nor recorded. The mutants check stays open (25 of 30 against 26, pending row
 in signoff/pending, reason starting with 'tool:').
 
 Figures below name the run or command that made them. The tile's sign-off
@@ -100,22 +99,23 @@ typical-only views, so they are estimates.
 | channels between tiles | at most 12 um | 9.936 um between tiles, 5.5 um to the SRAMs | `make check-channels` on the routed top of commit 005a29d |
 | flops behind clock gates | at least 95% | 99.13% over the engine (tile 99.42%, top own 89.28%) | `make check-gated-flops CHECK_NETLIST=synth` |
 | SLVT share | at most 25% | 0% | `make check-slvt CHECK_NETLIST=synth` |
-| scan shift, both levels | every chain, with the vote and a broken chain | pass: the signed tile's 4 chains (1,763 to 1,764 flops) and its 6 bad cases; the top's 8 chains and `scan_mismatch[3]` alone with tile 3 broken, on the routed top of commit 005a29d | `make scan-shift-tile scan-shift-tile-cases` on the signed tile; `make scan-shift scan-shift-cases` on the routed levels of commit 005a29d |
+| scan shift, both levels | every chain, with the vote and a broken chain | pass: the signed tile's 4 chains (1,763 to 1,764 flops) and its 6 bad cases; the top's 8 chains and its 4 bad cases (`scan_mismatch[3]` alone with tile 3 broken) | `make scan-shift scan-shift-cases` on the signed tile and the routed top of commit 346ade6 |
 | four-state reset (R1) | no unknown control output | pass, 5 runs | `make check-four-state` |
 
 ## Open items
 
 * Top DRC: the trunk's double-width wires of commit bb4d087 break ASAP7's
   M6.W.3 and M7.W.3 rules (18 markers). The committed rule doubles the
-  spacing only (commit 346ade6). The top built with it had not finished
-  its detailed route when this was written, so its DRC, timing, flat
-  timing and sign-off are not yet run. The sign-off figures in the table
+  spacing only (commit 346ade6). The top built with it is routed with no
+  fault, and its ECO stage found nothing to repair (hold +7.7 ps on the
+  flow's extraction). Its scan shift passes, and its tile pins see the
+  clock at 209.6 to 222.1 ps on the flow's extraction. Its sign-off and
+  flat timing have not been run. The sign-off figures in the table
   are of the bb4d087 layout.
 * Top scan shift was not run on the bb4d087 layout: its chain file was
   overwritten by the rebuild's tree stage before the run, and
-  `make scan-shift` stopped on the mismatch (chain 4, flop 28). The
-  tile's 4 chains pass on the signed tile. The scan shift row gives the
-  last top run (commit 005a29d).
+  `make scan-shift` stopped on the mismatch (chain 4, flop 28). It passes
+  on the routed top of commit 346ade6.
 * The top's mutant draw catches 25 of 30 against 26. The full_tiles case
   now catches tile 7's free flag. Sign-off's proofs stop at fixed CPU
   limits that its patience setting does not raise, so the five survivors
