@@ -51,9 +51,9 @@ check-ir:
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 CASES := tests/cases
 
-.PHONY: checks-selftest selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan
+.PHONY: checks-selftest selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 
-checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan
+checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 	@echo "checks-selftest: every check fails on its bad input"
 
 selftest-four-state:
@@ -123,3 +123,19 @@ selftest-floorplan:
 	grep "FAIL pin core_clk is on M4, not M7" $(SELFTEST_DIR)/floorplan.log
 	grep "FAIL u_bg_buf.u_bank_0.u_ram is R0, not MY" $(SELFTEST_DIR)/floorplan.log
 	grep "floorplan check of .*: 2 failures" $(SELFTEST_DIR)/floorplan.log
+
+# The tile views' join must stop when its plain measurement of a check is not
+# the model's own value
+selftest-views:
+	mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) scripts/view_slew_tables.py --out $(SELFTEST_DIR)/view_good.lib --slews 0 80 \
+	    --models $(CASES)/view_slew_tables/model_0.lib $(CASES)/view_slew_tables/model_80.lib \
+	    --plain-checks $(CASES)/view_slew_tables/plain_0.tsv $(CASES)/view_slew_tables/plain_80.tsv \
+	    --derated-checks $(CASES)/view_slew_tables/derated_0.tsv $(CASES)/view_slew_tables/derated_80.tsv
+	grep -q 'values("110.00000, 131.00000")' $(SELFTEST_DIR)/view_good.lib
+	! $(PYTHON) scripts/view_slew_tables.py --out $(SELFTEST_DIR)/view_bad.lib --slews 0 80 \
+	    --models $(CASES)/view_slew_tables/model_0.lib $(CASES)/view_slew_tables/model_80.lib \
+	    --plain-checks $(CASES)/view_slew_tables/plain_0.tsv $(CASES)/view_slew_tables/plain_80_off.tsv \
+	    --derated-checks $(CASES)/view_slew_tables/derated_0.tsv $(CASES)/view_slew_tables/derated_80.tsv \
+	    > $(SELFTEST_DIR)/view_bad.log 2>&1
+	grep "d: setup_rising rise_constraint at slew 80: model 120.000, measured 122.000" $(SELFTEST_DIR)/view_bad.log

@@ -167,6 +167,6 @@ set stages [dict create \
 ]
 foreach corner {slow typical fast} {
     dict set stages views_$corner [dict create tool openroad script flow/sce_tile/views.tcl \
-        after eco inputs [list flow/lib/route.tcl $sdc(func)] settings $common_settings \
+        after eco inputs [list flow/lib/route.tcl scripts/view_slew_tables.py $sdc(func)] settings $common_settings \
         env [list FLOW_CORNER $corner] outputs ${design}_$corner.lib]
 }
