@@ -61,3 +61,6 @@ tile_signoff_icgx2,sce_tile,signoff,35.1,0.0,13.4,0,0,5383.4,32796,55ede64
 top_grt_trunk_ndr,sce,groute,-594.6,-1233.8,-0.0,0,,86237.3,21859,bb4d087
 top_signoff_trunk_ndr,sce,signoff,37.2,0.0,8.6,0,18,,21860,bb4d087
 top_eco_trunk_spacing,sce,eco,,,7.7,,,,21707,346ade6
+top_signoff_trunk_spacing,sce,signoff,23.9,0.0,7.7,0,0,,21707,346ade6
+top_flat_trunk_spacing,sce,flat,-7.6,-7.7,7.7,,,,,346ade6
+tile_route_first_pass_probe,sce_tile,route,,,,,12518,,32796,55ede64

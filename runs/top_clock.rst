@@ -462,4 +462,79 @@ fault after 91 minutes (5,568 faults after the first pass), and the ECO
 stage found nothing to repair (hold +7.7 ps on the flow's extraction).
 On that extraction the tile pins see the clock at 209.6 to 222.1 ps.
 ``make scan-shift scan-shift-cases`` passes on it (8 chains, 4 bad cases).
-Its sign-off run and flat timing have not been run.
+Its sign-off run and flat timing ran afterwards (below).
+
+Sign-off and flat timing of the spacing-only trunk
+==================================================
+
+``signoff run signoff/sce.toml --record`` on the top of commit 346ade6
+gives SIGNOFF OPEN: 28 checks pass, DRC among them with no marker, and
+only mutants stays open on its pending row. Setup is +23.9 ps at the
+slow corner (a collector register into a clock gate of the top), hold
++7.7 ps at the fast corner, port skew 58.5 ps, clock-pin slew 36.1 ps,
+IR drop 1.025% and power 61.76 mW. The run took 125 minutes on 8 jobs.
+
+``make flat-timing`` on it fails in func at the slow corner, on the tile
+boundary:
+
+==================================  ===============  ===============
+figure, func                        bb4d087          346ade6
+==================================  ===============  ===============
+insertion to tile flops (slow)      498.0 to 510.5   496.4 to 509.0
+skew inside each tile               52.7 ps          52.7 ps
+skew across the tiles               65.2 ps          65.3 ps
+setup at the tile boundary          +12.5 ps         -7.6 ps (2)
+setup inside the tiles              (not read)       +35.1 ps
+setup in the top                    +37.2 ps         +23.9 ps
+hold, worst (fast)                  +8.6 ps          +7.7 ps
+hold at the tile boundary (fast)    +15.6 ps         +15.8 ps
+==================================  ===============  ===============
+
+The two misses run from ``core_up`` at the top into clock gates of tile
+3's clipper. The flat path::
+
+    445.7 ^ core_up$_DFF_P_/CLK
+    689.9 ^ place6860/Y (BUFx12f_ASAP7_75t_L)
+    849.1 ^ u_tile_3/hold3246/Y (BUFx2_ASAP7_75t_R)
+   1257.0 v u_tile_3/u_clipper/_24062_/ENA (ICGx2_ASAP7_75t_L)
+   1249.4   data required time (gate clock at 1337.0, setup 57.6)
+     -7.6   slack (VIOLATED)
+
+The same path timed at the top through the tile's slow view, as sign-off
+times it, keeps +67.2 ps: the view's setup arc on ``core_rst_n`` is
+327.6 ps, where the flat path takes about 402 ps from the pin to the gate
+against the gate's clock. Two things make the difference:
+
+* The view was written with no slew at the tile's inputs, and its checks
+  are scalars. The top delivers 258 ps of slew to tile 3's
+  ``core_rst_n`` (a long run from ``place6860``), and 20 to 305 ps to the
+  tiles' inputs in all: 7 pins under 20 ps, 540 at 20 to 80 ps, 365 over
+  80 ps. Written again at 258 ps, the arc grows by 53 ps.
+* write_timing_model leaves out the tile SDC's 5% derates, which the
+  flat timing applies to every cell inside the tile, and the top's timer
+  never derates a view's checks. That is about 22 ps more on this path.
+
+The east trunk now reaches tile 3's pin at about 198 ps against 211 ps
+in bb4d087, which takes about 13 ps from this path by itself; whether it
+is the whole change from +12.5 ps was not read. Sign-off passes the path
+either way, through the view.
+
+The views stage now writes each input's setup and hold as a table over the
+input's transition (0 to 320 ps), measured with the tile's timer under
+its SDC's derates, and each path from an input to an output as a table
+over transition and load (commit 2bbebcc). The measurement without
+derates is held to the model's own values: on the signed tile's slow
+corner 2,280 of them agree within 0.05 ps. Read at the top on the same
+layout, the new slow view gives:
+
+=========================================  =============  =============  =============
+path, func slow                            old view       new view       flat
+=========================================  =============  =============  =============
+core_up into tile 3 (258 ps at the pin)    +67.2 ps       -15.8 ps       -7.6 ps
+core_up into tile 0 (47 ps at the pin)     +99.0 ps       +54.9 ps       (not read)
+=========================================  =============  =============  =============
+
+The new view errs by 8.2 ps on the safe side on this path. The top has
+not been routed on the new views yet, so the repair of the two paths at
+the top is still to be seen.
+

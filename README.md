@@ -43,28 +43,34 @@ on the routed database (nothing to repair on this layout), and writes its
 Liberty views on its extracted parasitics
 ([runs/tile_closure.rst](runs/tile_closure.rst)).
 
-The top was built again on that tile by the flow of commit bb4d087, with
-a rule of double width and spacing on the hand-built trunk's M6 and M7
-wires. Routed without a rule, the west half's wires picked up extra
-coupling and its tiles saw the clock 30 ps after the east's. With the
-rule the west tiles are 12 ps behind. `make flat-timing` on this layout
-passes in all four sessions: insertion to the tiles' flops 498.0 to
-510.5 ps (at most 595), skew 52.7 ps inside each tile and 65.2 ps across
-them (at most 100), and setup +12.5 ps at the tile boundary
-([runs/top_clock.rst](runs/top_clock.rst)). Its sign-off run
-(`signoff run signoff/sce.toml --record`) gave SIGNOFF FAIL with 27
-checks passed. Setup is +37.2 ps and hold +8.6 ps at every corner and
-mode, and routing, LVS, IR, clocks and electrical pass. DRC failed on 18
-markers where the trunk's double-width wires break ASAP7's rule against
-M6 and M7 widths at an even multiple of the minimum. The rule now doubles
-the spacing only. The top built with it (commit 346ade6) is routed and
-passes scan shift, but it is neither signed nor recorded. The mutants check stays open (25 of 30 against 26, pending row
-in signoff/pending, reason starting with 'tool:').
+The top was built again on that tile by the flow of commit 346ade6, whose
+hand-built trunk keeps other wires at twice the spacing on M6 and M7 (a
+double width, tried first in commit bb4d087, breaks ASAP7's M6.W.3 and
+M7.W.3 rules). Its sign-off run (`signoff run signoff/sce.toml --record`)
+gives SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and only the
+mutants check is open, on its pending row whose reason starts with
+'tool:' (25 of 30 against 26). Setup is +23.9 ps and hold +7.7 ps at every
+corner and mode. `make flat-timing` on it fails in one session: at the
+slow corner two paths from the top's `core_up` register into clock gates
+of tile 3 miss setup by 7.6 ps, where sign-off, which times the tiles
+through their Liberty views, passes them. The tile's views were written
+with no slew at its inputs and without its 5% derates, while the top
+delivers up to 305 ps of slew to the tiles' pins
+([runs/top_clock.rst](runs/top_clock.rst)). The views stage now writes
+each input's setup and hold as a table over the input's transition,
+measured under the derates (commit 2bbebcc), and the top has not yet been
+routed on such views. So the top is not signed off.
+
+Detailed routing takes about 2 hours for the tile and 1.5 hours for the
+top, and the top's sign-off run 2 hours, so a clean `make signoff` is
+still longer than one working session. The first pass's faults and its
+run time were read and probed ([runs/route_runtime.rst](runs/route_runtime.rst));
+no change to the route stages has been made.
 
 Figures below name the run or command that made them. The tile's sign-off
 figures come from `signoff run signoff/sce_tile.toml --record` on the
 layout of the flow of commit 55ede64, and the top's from `signoff run
-signoff/sce.toml --record` on the layout of the flow of commit bb4d087,
+signoff/sce.toml --record` on the layout of the flow of commit 346ade6,
 built against that tile. Paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -84,17 +90,17 @@ typical-only views, so they are estimates.
 | tile utilization | 58% | 58.6% on the signed layout (core sized at 55%) | `make check-utilization CHECK_DB=eco` |
 | tile IR drop | at most 1% | 0.221% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
 | tile power, busy window | | 2.249 mW (clock 1.230 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
-| top setup and hold | 0 ps at 1.0 GHz | setup +37.2 ps (slow), hold +8.6 ps (fast), both modes | `signoff run signoff/sce.toml` |
+| top setup and hold | 0 ps at 1.0 GHz | setup +23.9 ps (slow), hold +7.7 ps (fast), both modes | `signoff run signoff/sce.toml` |
 | top slew, capacitance | at most 0.32 ns | met | `signoff run signoff/sce.toml` |
-| top routing, DRC, LVS | clean | 0 router faults, LVS pass; DRC 18 markers (M6.W.3 and M7.W.3 on the trunk's double-width wires; open, see Status); detailed route 86 min on 10 threads | `signoff run signoff/sce.toml` |
+| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers, LVS pass; route stage 91 min on 10 threads | `signoff run signoff/sce.toml` |
 | top IR drop | at most 2% | 1.025% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml` |
-| top power, busy window | | 61.77 mW, of which 58.11 mW in the tiles' and SRAMs' macro power (SRAMs are estimates) and 2.08 mW clock | `signoff run signoff/sce.toml` |
+| top power, busy window | | 61.76 mW, of which 58.11 mW in the tiles' and SRAMs' macro power (SRAMs are estimates) and 2.07 mW clock | `signoff run signoff/sce.toml` |
 | outline | tile at most 9,800 um2, top at most 159,000 um2 | tile 9,641 um2, top 142,283 um2 | `signoff run`, both levels |
-| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 11.82%, two tiles 34.03% (engine 21.647, 2.560 and 7.367 mW); every root gate closed in idle | `make check-power` on the six power runs of the tile of 55ede64 and the top of bb4d087 |
-| flat timing, both modes and corners | 0 ps | pass in all four sessions: func setup +12.5 ps (tile boundary), hold +8.6 ps (fast, top) | `make flat-timing` on the top of commit bb4d087 |
-| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 498.0 to 510.5 ps, skew 65.2 ps across the tiles and 52.7 ps inside each (564.7 to 595.8 ps and 135.2 ps on the top of commit 202172c) | `make flat-timing` on the top of commit bb4d087 |
-| top clocks | port skew at most 100 ps, clock slew 60 ps | port skew 62.4 ps, clock-pin slew 33.9 ps at worst | `signoff run signoff/sce.toml` |
-| SRAM read at 330 ps (R10) | reported | +520.6 ps setup slack at 330 ps, +610.8 ps at the sign-off view (estimates) | `make flat-timing` on the top of commit bb4d087 |
+| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 11.82%, two tiles 34.03% (engine 21.643, 2.559 and 7.365 mW); every root gate closed in idle | `make check-power` on the six power runs of the tile of 55ede64 and the top of 346ade6 |
+| flat timing, both modes and corners | 0 ps | FAIL in func at the slow corner: setup -7.6 ps on 2 paths from `core_up` into tile 3's clock gates (open, see Status); the other three sessions pass, hold +7.7 ps (fast, top) | `make flat-timing` on the top of commit 346ade6 |
+| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 496.4 to 509.0 ps, skew 65.3 ps across the tiles and 52.7 ps inside each (564.7 to 595.8 ps and 135.2 ps on the top of commit 202172c) | `make flat-timing` on the top of commit 346ade6 |
+| top clocks | port skew at most 100 ps, clock slew 60 ps | port skew 58.5 ps, clock-pin slew 36.1 ps at worst | `signoff run signoff/sce.toml` |
+| SRAM read at 330 ps (R10) | reported | +519.3 ps setup slack at 330 ps, +609.5 ps at the sign-off view (estimates) | `make flat-timing` on the top of commit 346ade6 |
 | floorplan targets (pin edges and layers, macro orientation and row, keep-outs, routing layers) | as in the plan's Floorplan section | clean: top floorplan (170 ports, 14 macros), tile at global placement | `make check-floorplan-top`, `make check-floorplan-tile` |
 | channels between tiles | at most 12 um | 9.936 um between tiles, 5.5 um to the SRAMs | `make check-channels` on the routed top of commit 005a29d |
 | flops behind clock gates | at least 95% | 99.13% over the engine (tile 99.42%, top own 89.28%) | `make check-gated-flops CHECK_NETLIST=synth` |
@@ -104,18 +110,18 @@ typical-only views, so they are estimates.
 
 ## Open items
 
-* Top DRC: the trunk's double-width wires of commit bb4d087 break ASAP7's
-  M6.W.3 and M7.W.3 rules (18 markers). The committed rule doubles the
-  spacing only (commit 346ade6). The top built with it is routed with no
-  fault, and its ECO stage found nothing to repair (hold +7.7 ps on the
-  flow's extraction). Its scan shift passes, and its tile pins see the
-  clock at 209.6 to 222.1 ps on the flow's extraction. Its sign-off and
-  flat timing have not been run. The sign-off figures in the table
-  are of the bb4d087 layout.
-* Top scan shift was not run on the bb4d087 layout: its chain file was
-  overwritten by the rebuild's tree stage before the run, and
-  `make scan-shift` stopped on the mismatch (chain 4, flop 28). It passes
-  on the routed top of commit 346ade6.
+* Flat timing of the top of commit 346ade6 misses setup by 7.6 ps on two
+  paths from `core_up` into tile 3's clipper clock gates, which sign-off
+  passes through the tile's view (+67.2 ps on the same path). The view's
+  checks were written at no input slew and without the derates; the
+  views stage now writes them as tables over the input's transition,
+  measured under the derates, and the plain measurement is held to the
+  model's own values (2,280 of them within 0.05 ps at the slow corner).
+  On the same layout the new slow view puts that path at -15.8 ps, 8.2 ps
+  on the safe side of flat timing's -7.6 ps, where the old view was
+  74.8 ps on the other side (see [runs/top_clock.rst](runs/top_clock.rst)).
+  The top has not been routed on the new views, so whether its repair
+  closes the two paths is open.
 * The top's mutant draw catches 25 of 30 against 26. The full_tiles case
   now catches tile 7's free flag. Sign-off's proofs stop at fixed CPU
   limits that its patience setting does not raise, so the five survivors
@@ -128,13 +134,19 @@ typical-only views, so they are estimates.
 * The ECO stage's routing of changed nets among held wires is not proven
   on a large change: given 21 margin cells it stalled at 63 faults after
   six passes.
-* Detailed routing takes 2 hours 13 minutes for the tile on 12 threads
-  (first pass 12,518 faults, mostly M2 line-end keep-outs at the pins) and
-  86 minutes for the top on 10 (first pass 5,748). A clean `make signoff`
-  therefore takes longer than one working session.
-* `make signoff` from a clean checkout has not been run end to end. The
-  signed tile's stages ran on main from the committed scripts, with its
-  stages up to detailed route taken from a build of the same flow.
+* Detailed routing takes 2 hours 11 minutes for the tile on 12 threads
+  (first pass 12,518 faults) and 88 minutes for the top on 10 (first pass
+  5,568); the first three passes each rework nearly the whole tile. Probes
+  showed that neither the supply grid's shapes nor the M5 ceiling sets the
+  pass time; the faults gather at five- and six-input AND-OR cells, scan
+  flops and regions of 69% to 77% cell area
+  ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
+* `make signoff` from a clean checkout has not been run end to end.
+  `make signoff` now also makes each level's idle and two-tile power
+  runs, so one make gives every run that `make checks` reads.
+* The hand-off Liberty (`scripts/handoff_timing.tcl`) is still written by
+  write_timing_model alone, at no input slew and without the derates; it
+  does not yet take the tables that the flow's views now have.
 * In the two-tile power run the root gates of the six empty tiles still
   switch at about 3% of a busy gate's power. The broadcast beats that
   every tile takes were not confirmed as the cause.
@@ -188,9 +200,9 @@ chain file cases. The top's floorplan stage adds about 3 minutes.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-tile`, `scan-tile`, `cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `gds-tile` | the tile stage by stage, each from the last; `eco-tile` repairs the routed tile on its own extraction and routes what changed |
 | `make selftest-eco` | the ECO's closing check, seen failing on its layout with one net's wire removed |
-| `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics |
+| `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics; each input's setup and hold is a table over the input's transition, measured under the tile SDC's derates (`scripts/view_slew_tables.py`; `make selftest-views` shows it stopping on a measurement that is not the model's) |
 | `make place-top` to `make gds-top` | the top's stages, on the tile's views |
-| `make signoff` | both levels to GDS, then `signoff run` on the tile and then the top |
+| `make signoff` | both levels to GDS, then `signoff run` on the tile and then the top, each followed by its idle and two-tile power runs (`build/signoff/LEVEL_idle`, `LEVEL_two_tile`); `SIGNOFF_TILE_JOBS` and `SIGNOFF_TOP_JOBS` set each level's jobs (default `SIGNOFF_JOBS`, 8) |
 | `make checks`, `make flat-timing`, `make scan-shift` | the project's own checks on the final databases and sign-off runs |
 | `make layout-images` | the pictures of both routed levels in `runs/`, from their GDS |
 | `make ci-flow` | tile through global placement with the CI checks |
