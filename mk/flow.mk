@@ -6,7 +6,7 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 TILE_DIR := build/flow/sce_tile
 
-.PHONY: synth-tile floorplan-tile gpl-tile place-tile scan-tile cts-tile grt-tile route-tile eco-tile selftest-eco gds-tile tile-views synth-top ci-flow check-floorplan-tile image-tile
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile scan-tile cts-tile grt-tile route-tile eco-tile selftest-eco gds-tile tile-views tile-view-slow tile-view-typical tile-view-fast synth-top ci-flow check-floorplan-tile image-tile
 
 synth-tile:
 	$(STAGE) sce_tile synth
@@ -50,11 +50,12 @@ gds-tile: eco-tile
 	$(STAGE) sce_tile gds
 
 # One corner a session: with several loaded, the fast view would get the
-# slow clock-to-output
-tile-views: eco-tile
-	$(STAGE) sce_tile views_slow
-	$(STAGE) sce_tile views_typical
-	$(STAGE) sce_tile views_fast
+# slow clock-to-output. Each corner is a stage of its own, so that make -j
+# runs them side by side.
+tile-views: tile-view-slow tile-view-typical tile-view-fast
+
+tile-view-slow tile-view-typical tile-view-fast: tile-view-%: eco-tile
+	$(STAGE) sce_tile views_$*
 
 synth-top:
 	$(STAGE) sce synth

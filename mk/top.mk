@@ -7,7 +7,10 @@ TOP_DIR := build/flow/sce
 floorplan-top: synth-top floorplan-tile
 	$(STAGE) sce floorplan
 
-place-top: floorplan-top
+# Placement times the paths into the tiles on the tile's views, which also
+# join its key: made without them (as a clean make -j2 did, while the tile
+# was routed), the placement would differ from any later make's.
+place-top: floorplan-top tile-views
 	$(STAGE) sce place
 
 scan-top: place-top

@@ -58,7 +58,7 @@ set place_density 0.55
 set hold_margin_ps 20
 
 # The tile's Liberty view joins the placement key once it exists, so its
-# arrival reruns placement.
+# arrival reruns placement; make places the top only after the views.
 set place_inputs [list $sdc(func) $tile_lef]
 if {[file exists $tile_lib]} {
     lappend place_inputs $tile_lib
