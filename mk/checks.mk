@@ -131,8 +131,10 @@ selftest-views:
 	$(PYTHON) scripts/view_slew_tables.py --out $(SELFTEST_DIR)/view_good.lib --slews 0 80 \
 	    --models $(CASES)/view_slew_tables/model_0.lib $(CASES)/view_slew_tables/model_80.lib \
 	    --plain-checks $(CASES)/view_slew_tables/plain_0.tsv $(CASES)/view_slew_tables/plain_80.tsv \
-	    --derated-checks $(CASES)/view_slew_tables/derated_0.tsv $(CASES)/view_slew_tables/derated_80.tsv
+	    --derated-checks $(CASES)/view_slew_tables/derated_0.tsv $(CASES)/view_slew_tables/derated_80.tsv \
+	    --max-transition 80
 	grep -q 'values("110.00000, 131.00000")' $(SELFTEST_DIR)/view_good.lib
+	grep -q 'max_transition : 80.00000' $(SELFTEST_DIR)/view_good.lib
 	! $(PYTHON) scripts/view_slew_tables.py --out $(SELFTEST_DIR)/view_bad.lib --slews 0 80 \
 	    --models $(CASES)/view_slew_tables/model_0.lib $(CASES)/view_slew_tables/model_80.lib \
 	    --plain-checks $(CASES)/view_slew_tables/plain_0.tsv $(CASES)/view_slew_tables/plain_80_off.tsv \

@@ -21,7 +21,10 @@ where
 * each path from an input to an output is a table over the input's
   transition and the output load, from the models (the parent derates
   those arcs itself);
-* everything else is the model at the first slew.
+* everything else is the model at the first slew;
+* with --max-transition, each input that has checks carries that
+  max_transition, so that the parent's repair keeps its slew where the
+  tables were measured.
 
 The models must agree line for line except for their values. Anything else
 (a line that differs outside values, a slew-dependent group of a kind not
@@ -88,6 +91,8 @@ def main():
     parser.add_argument('--plain-checks', nargs='+', required=True)
     parser.add_argument('--derated-checks', nargs='+', required=True)
     parser.add_argument('--tolerance', type=float, default=0.05)
+    parser.add_argument('--max-transition', type=float,
+                        help='a max_transition for every input pin that has checks, the slew the tables are good for')
     args = parser.parse_args()
     if len(args.slews) < 2 or sorted(args.slews) != args.slews or len(set(args.slews)) != len(args.slews):
         fail('--slews needs two or more rising values')
@@ -195,6 +200,21 @@ def main():
         fail('the models hold no input check')
     if converted['delay'] == 0 and len(set(map(tuple, (tuple(m) for m in plain)))) == 1:
         fail('the models are all alike: were they written at different slews?')
+
+    if args.max_transition is not None:
+        if args.max_transition > args.slews[-1]:
+            fail(f'--max-transition {args.max_transition:g} is beyond the last slew {args.slews[-1]:g}')
+        limited = 0
+        for index in range(len(out)):
+            match = re.match(r'(\s*)pin\("([^"]+)"\) \{', out[index])
+            if not match or index + 1 >= len(out) or out[index + 1].strip() != 'direction : input;':
+                continue
+            if match.group(2) not in plain_checks[0]:
+                continue
+            out[index + 1] += f'\n{match.group(1)}  max_transition : {args.max_transition:.5f};'
+            limited += 1
+        if limited == 0:
+            fail('no input pin took the max_transition')
 
     slews = fmt(args.slews)
     templates = [

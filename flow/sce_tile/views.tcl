@@ -92,9 +92,15 @@ foreach kind {derated plain} {
         lappend checks($kind) $file
     }
 }
+# Each input also carries a max_transition of 160 ps, so that the top's
+# repair keeps the slew at the tile's pins inside the tables: on the first
+# top built on these views, global route left tile 3's broadcast pins at
+# 380 ps of slew and 34.5 ps short of setup, since no limit applied there.
+set view_max_transition 160
 puts [exec python3 scripts/view_slew_tables.py --out $out_dir/${design}_$corner.lib \
     --slews {*}$view_slews --models {*}$models \
-    --plain-checks {*}$checks(plain) --derated-checks {*}$checks(derated)]
+    --plain-checks {*}$checks(plain) --derated-checks {*}$checks(derated) \
+    --max-transition $view_max_transition]
 
 # The abstract stays the one that the floorplan wrote: its pins are fixed
 # there and M1 to M5 are blocked over the whole core. Written again here, it
