@@ -282,11 +282,19 @@ Open items
 
 The tile of the flow of commit 55ede64 is signed off (SIGNOFF PASS); its
 views carry its extracted parasitics. The top is not signed off. Its last
-full sign-off (flow of commit bb4d087, on the signed tile) passed 27
-checks, with setup +37.2 ps and hold +8.6 ps at every corner and mode.
-Open, with the run of each figure:
+full sign-off (flow of commit 346ade6, on the signed tile) gives SIGNOFF
+OPEN: 28 checks pass, DRC among them, with setup +23.9 ps and hold +7.7 ps
+at every corner and mode, and only the mutant draw open. Open, with the
+run of each figure:
 
-* DRC on that layout: 18 markers of ASAP7's M6.W.3 and M7.W.3 rules on the
-  trunk's double-width wires. The trunk's rule now doubles the spacing
-  only. The top built with it has not been signed off or timed flat.
+* Flat timing of that top (``make flat-timing``) misses setup by 7.6 ps on
+  two paths from ``core_up`` into tile 3's clock gates, which sign-off
+  passes through the tile's view. The tile views then had scalar checks
+  at no input slew and without the derates; they now have tables over
+  the input's transition, measured under the derates, and a 160 ps
+  max_transition on each input (commits 2bbebcc and fa0c078). On them the
+  top's global route misses setup into the tiles by up to 50.7 ps on the
+  broadcast bus. The top has not been routed on them.
+* The hand-off views of both levels are still written by
+  ``write_timing_model`` alone, with scalar checks at no input slew.
 * The top's mutant draw catches 25 of 30, against 26 (signoff/pending).

@@ -64,3 +64,5 @@ top_eco_trunk_spacing,sce,eco,,,7.7,,,,21707,346ade6
 top_signoff_trunk_spacing,sce,signoff,23.9,0.0,7.7,0,0,,21707,346ade6
 top_flat_trunk_spacing,sce,flat,-7.6,-7.7,7.7,,,,,346ade6
 tile_route_first_pass_probe,sce_tile,route,,,,,12518,,32796,55ede64
+top_grt_views_slew_tables,sce,groute,-551.2,-1137.4,19.2,0,,86215.8,21591,2bbebcc
+top_grt_views_cap160,sce,groute,-526.1,-1212.3,7.9,0,,86250.2,21817,fa0c078

@@ -538,3 +538,42 @@ The new view errs by 8.2 ps on the safe side on this path. The top has
 not been routed on the new views yet, so the repair of the two paths at
 the top is still to be seen.
 
+The top on the new views, through global route
+==============================================
+
+The top was placed, given its tree and globally routed again on the new
+views of the same signed tile (FLOW_THREADS of 4; the views' key brings
+placement back). At the slow corner, in the flow's own report:
+
+==========================================  ==================  ==================
+figure                                      views, no limit     views, 160 ps cap
+                                            (commit 2bbebcc)    (commit fa0c078)
+==========================================  ==================  ==================
+hold buffers from the tree stage            2,116               1,928
+worst path into a tile                      -34.5 ps            -50.7 ps
+  its tile pin's slew                       379.9 ps            55.4 ps
+  start and end                             broadcast_data[5]   broadcast_data[19]
+                                            to tile 3           to tile 7
+next four into tiles                        -30.1 to -16.5 ps   -39.6 to -28.2 ps
+hold, worst                                 19.2 ps             7.9 ps
+cells                                       21,591              21,817
+==========================================  ==================  ==================
+
+Without a limit at the tile pins the top's repair left tile 3's broadcast
+pins at 380 ps of slew, beyond the tables' 320 ps. With the 160 ps cap
+placement repaired 301 slew misses with 1,872 buffers, and the slews at the
+pins fell, but the broadcast bus now reaches tile 7 through ten buffers:
+the bus register launches at 468.2 ps (the tree aims the top's flops at
+the tile's earliest flops), the data path takes 819.6 ps, and the tile's
+setup at 55 ps of slew is -24.1 ps where the old view gave -59.1 ps (15.6
+ps from the derates, the rest from the slew). The repair at global route
+did not recover it. The old view hid about 35 ps on every such path, so
+the broadcast bus has less room than the signed top's sign-off showed.
+
+These runs were not routed. What they point at for the next build: the
+bus's launch (an earlier clock for the broadcast registers, if hold into
+the tiles allows it: flat hold at the boundary was +15.8 ps at the fast
+corner on the signed top, but the new views' hold arcs grew by about
+15 ps with the derates, and that room was not read), and its distribution
+across the spine (ten buffers to the far tile).
+

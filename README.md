@@ -58,8 +58,11 @@ with no slew at its inputs and without its 5% derates, while the top
 delivers up to 305 ps of slew to the tiles' pins
 ([runs/top_clock.rst](runs/top_clock.rst)). The views stage now writes
 each input's setup and hold as a table over the input's transition,
-measured under the derates (commit 2bbebcc), and the top has not yet been
-routed on such views. So the top is not signed off.
+measured under the derates (commit 2bbebcc), with a 160 ps max_transition
+on each input (commit fa0c078). Placed and globally routed on these views,
+the top misses setup into the tiles by up to 50.7 ps on the broadcast bus,
+which the old views read about 35 ps better; it has not been routed. So
+the top is not signed off.
 
 Detailed routing takes about 2 hours for the tile and 1.5 hours for the
 top, and the top's sign-off run 2 hours, so a clean `make signoff` is
@@ -120,8 +123,11 @@ typical-only views, so they are estimates.
   On the same layout the new slow view puts that path at -15.8 ps, 8.2 ps
   on the safe side of flat timing's -7.6 ps, where the old view was
   74.8 ps on the other side (see [runs/top_clock.rst](runs/top_clock.rst)).
-  The top has not been routed on the new views, so whether its repair
-  closes the two paths is open.
+  On these views, with their 160 ps cap, the top's global route misses
+  setup into the tiles on the broadcast bus: -50.7 ps from
+  `broadcast_data[19]` to tile 7 through ten buffers, and four more paths
+  at -39.6 to -28.2 ps. The bus's launch and distribution are next; the
+  top has not been routed on the new views.
 * The top's mutant draw catches 25 of 30 against 26. The full_tiles case
   now catches tile 7's free flag. Sign-off's proofs stop at fixed CPU
   limits that its patience setting does not raise, so the five survivors
@@ -143,7 +149,15 @@ typical-only views, so they are estimates.
   ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
 * `make signoff` from a clean checkout has not been run end to end.
   `make signoff` now also makes each level's idle and two-tile power
-  runs, so one make gives every run that `make checks` reads.
+  runs, so one make gives every run that `make checks` reads. A clean
+  `make -j2 signoff` started this session showed that the top was placed
+  on black boxes while the tile was routed, where any later make would
+  place it again on the tile's views; `place-top` now waits for the views
+  (commit 40959bb), and that run was stopped during the tile's detailed
+  route, whose first pass gave the signed tile's 12,518 faults again. A
+  clean `make -j3 signoff` of commit fa0c078 was started and had not
+  finished at this landing; its top will carry the broadcast misses
+  above. At the present stage times a clean run takes about 6.5 hours.
 * The hand-off Liberty (`scripts/handoff_timing.tcl`) is still written by
   write_timing_model alone, at no input slew and without the derates; it
   does not yet take the tables that the flow's views now have.
@@ -200,7 +214,7 @@ chain file cases. The top's floorplan stage adds about 3 minutes.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place-tile`, `scan-tile`, `cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `gds-tile` | the tile stage by stage, each from the last; `eco-tile` repairs the routed tile on its own extraction and routes what changed |
 | `make selftest-eco` | the ECO's closing check, seen failing on its layout with one net's wire removed |
-| `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics; each input's setup and hold is a table over the input's transition, measured under the tile SDC's derates (`scripts/view_slew_tables.py`; `make selftest-views` shows it stopping on a measurement that is not the model's) |
+| `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics; each input's setup and hold is a table over the input's transition, measured under the tile SDC's derates, with a 160 ps max_transition on each input (`scripts/view_slew_tables.py`; `make selftest-views` shows it stopping on a measurement that is not the model's) |
 | `make place-top` to `make gds-top` | the top's stages, on the tile's views |
 | `make signoff` | both levels to GDS, then `signoff run` on the tile and then the top, each followed by its idle and two-tile power runs (`build/signoff/LEVEL_idle`, `LEVEL_two_tile`); `SIGNOFF_TILE_JOBS` and `SIGNOFF_TOP_JOBS` set each level's jobs (default `SIGNOFF_JOBS`, 8) |
 | `make checks`, `make flat-timing`, `make scan-shift` | the project's own checks on the final databases and sign-off runs |
