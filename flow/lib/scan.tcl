@@ -454,7 +454,15 @@ proc connect_gate_test_enable {} {
         incr connected
     }
     set removed 0
-    foreach net [lsort -unique $old_nets] {
+    # Nets go in id order. A handle's text is the object's address, and
+    # sorting on it made the order in which tie cells are destroyed, and so
+    # the database slots that later cells reuse, depend on the process's
+    # heap layout: the same netlist gave four instance orders under four
+    # process environments, and global placement follows that order.
+    set by_id [dict create]
+    foreach net $old_nets { dict set by_id [$net getId] $net }
+    foreach id [lsort -integer [dict keys $by_id]] {
+        set net [dict get $by_id $id]
         set loads 0
         set ties {}
         foreach iterm [$net getITerms] {
