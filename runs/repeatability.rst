@@ -1,0 +1,84 @@
+=====================================
+Repeatable builds
+=====================================
+
+Two builds of the tile from empty build folders (`make signoff` in checkouts
+of their own) did not give the signed tile. Their synthesis netlists were
+the signed one byte for byte, but the floorplan database was not, and from
+global placement on the layouts went apart. At global route one of them
+needed hold repair on 266 endpoints where the signed tile had needed 112.
+
+What differed
+=============
+
+The floorplan stage was run on the same netlist (commit 5c29c2d) ten times,
+in clean checkouts, changing only the thread count and one unused variable
+in the environment. It gave four databases:
+
+=========================================  ==============
+runs                                        floorplan md5
+=========================================  ==============
+2 and 4 threads (the signed tile's)         6f5ab605
+8 threads; 4 and 8 with a longer env        77aec504
+1, 3, 6 and 16 threads                      b533dada
+12 threads                                  20b1d012
+=========================================  ==============
+
+A repeat in the same environment gave the same database every time, and the
+signed tile's floorplan had run on 8 threads from another shell, so the
+thread count is not the cause; the process environment is. Dumped cell by
+cell and net by net and then sorted, the four databases are the same: the
+same cells at the same places with the same connections. Unsorted, 13 tie
+cells sit in other database slots::
+
+    3798c3798
+    < u_ctrl_points/_4503__7 TIELOx1_ASAP7_75t_R 1080 1080 R0
+    ---
+    > _262__4 TIELOx1_ASAP7_75t_R 1080 1080 R0
+
+Global placement takes the cells in database order, so the order alone
+moves the placement.
+
+Cause and fix
+=============
+
+Before `repair_tie_fanout`, the floorplan puts every clock gate's test
+enable on `scan_mode` and deletes the tie cells that then drive nothing
+(`connect_gate_test_enable` in flow/lib/scan.tcl). It visited the old nets
+in `lsort -unique` order of their handles, and a handle's text is the
+object's address. The heap layout, and so that order, changes with the
+size of the environment. The deleted cells' slots go back to the
+database's free list in that order, and `repair_tie_fanout` fills them with
+its new tie cells. The repair itself runs in a fixed order (its cell names
+were the same in every run).
+
+Commit 0705599 visits the nets in id order. Four runs of the same probe
+then gave one floorplan database (1, 4 and 12 threads and the longer
+environment, md5 d4766c61), and the clean build below gave it too. The top's floorplan calls the same procedure.
+
+Check
+=====
+
+`make signoff` of commit 0705599 ran in a checkout of its own with an
+empty build folder and the CI environment. Beside it, the tile's stages
+and the top's synthesis and floorplan were run again by
+`tclsh flow/lib/stage.tcl` in another checkout, with an added environment
+variable and, for the top, 3 threads instead of 6:
+
+==============================  ==========  ==========  =====
+database                        clean run   second run  same
+==============================  ==========  ==========  =====
+tile 2_floorplan.odb            d4766c61    d4766c61    yes
+tile 3_gpl.odb                  5c3d97d1    5c3d97d1    yes
+tile 3_place.odb                e657bada    e657bada    yes
+tile 3_scan.odb                 b7ecea9a    b7ecea9a    yes
+tile 4_cts.odb                  2a7919ff    2a7919ff    yes
+top synth.v                     89a2467a    89a2467a    yes
+top 2_floorplan.odb             3b52a312    3b52a312    yes
+==============================  ==========  ==========  =====
+
+The new order is a fifth one, so the flow of commit 0705599 does not give
+the signed tile of commit 55ede64 either: both levels are built and signed
+off again from it. Stages after the tile's tree were not compared a second
+time. The detailed router was shown earlier to depend on its thread count,
+which the route stages pin.

@@ -76,16 +76,20 @@ commit 346ade6 failed: setup +32.8 ps at the slow corner (+67.7 ps at the
 tile boundary, was -7.6 ps). So the top is still not signed off, for the
 mutant draw alone.
 
-Detailed routing takes about 2 hours for the tile and 1.5 hours for the
-top, and the top's sign-off run about 2 hours, so a clean `make signoff`
-takes about 7 hours and is longer than one working session. The first
-pass's faults and its run time were read and probed
-([runs/route_runtime.rst](runs/route_runtime.rst)); no change to the
-route stages has been made. A clean `make signoff` of commit fe4e22e
-was started in a checkout of its own with an empty build folder. It was
-held at the tile's global route while the top's sign-off ran, stops with
-this working session, and takes up from its last finished stage in the
-next.
+Two clean builds of the tile from empty build folders did not give the
+signed tile. The floorplan database depended on the process environment:
+the flow deleted unused tie cells in the text order of their handles,
+which are addresses, and `repair_tie_fanout` then filled the freed slots
+in another order, which global placement follows. Commit 0705599 deletes
+them in id order ([runs/repeatability.rst](runs/repeatability.rst)). The
+tile's stages through its clock tree, and the top's synthesis and
+floorplan, now give the same databases in two environments. The new order
+is not the signed tile's, so the committed flow builds both levels anew,
+and the figures below are those of the earlier layouts until the clean
+run of commit 0705599 replaces them. That run, `make -j2 signoff` in a
+checkout of its own with an empty build folder and the CI environment,
+takes about 7 hours at the present stage times, longer than one working
+session, and takes up from its last finished stage in the next.
 
 Figures below name the run or command that made them. The tile's sign-off
 figures come from `signoff run signoff/sce_tile.toml --record` on the
@@ -152,28 +156,23 @@ typical-only views, so they are estimates.
   pass time; the faults gather at five- and six-input AND-OR cells, scan
   flops and regions of 69% to 77% cell area
   ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
-* `make signoff` from a clean checkout has not been run end to end. A
-  clean `make -j2 signoff` of commit fe4e22e was started in a checkout of
-  its own under `/var/cache` with an empty build folder (log kept beside
-  it). It stops with this working session at the tile's global route and
-  takes up from its last finished stage in the next, since the stages are
-  keyed on content. At the present stage times the whole run takes about
-  7 hours: tile flow 2.6 hours, the top's flow 2 hours, and the two
-  sign-off runs about 2.5 hours.
-* The tile's floorplan stage is not always repeated to the bit. Run from
-  an empty build by `make -j2 signoff` (twice, in the clean runs of
-  commits 38cd36d and fe4e22e), it gave a database whose DEF is the same
-  but whose tie cells from `repair_tie_fanout` come in another order, and
-  global placement diverged from there (its global route then repaired
-  hold at 266 endpoints, against 112). Every other run of the same
-  key gave the signed tile's floorplan: eight runs by `tclsh
-  flow/lib/stage.tcl` and by `make floorplan-tile`, with and without
-  other jobs on the machine. The cause was not found, so a clean build's
-  tile is not the signed tile to the bit and must pass sign-off on its own.
-* The signed tile was built by the flow of commit 55ede64. Commit 27d5222
-  changed the synthesis script that both levels share; the tile's netlist
-  under it is the same byte for byte, but its stage keys changed, so the
-  next `make` builds the tile again.
+* `make signoff` from a clean checkout has not been run end to end. The
+  clean run of commit 0705599 was started in a checkout of its own under
+  `/var/cache` with an empty build folder (log kept beside it) and stops
+  with this working session. The two earlier clean runs (commits 38cd36d
+  and fe4e22e) were stopped at the tile's global route, and their tiles
+  were not the signed tile, for the cause in
+  [runs/repeatability.rst](runs/repeatability.rst).
+* The tile's global route in the clean run spends most of its time in
+  hold repair: each repair step reroutes with the incremental global
+  router, which runs its congestion passes and drops the non-default
+  rule of some window clock nets, where the signed tile's route repaired
+  hold in minutes. The stage still ends, but run time grows by an hour or
+  more.
+* The signed tile was built by the flow of commit 55ede64 and the signed
+  top by that of fe4e22e. Neither is rebuilt to the bit by the committed
+  flow (commit 0705599 changed the order of the tie cells), so both
+  levels must pass sign-off again on the clean run's layouts.
 * The hand-off Liberty (`scripts/handoff_timing.tcl`) is still written by
   write_timing_model alone, at no input slew and without the derates; it
   does not yet take the tables that the flow's views now have.
