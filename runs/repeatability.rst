@@ -73,12 +73,27 @@ tile 3_gpl.odb                  5c3d97d1    5c3d97d1    yes
 tile 3_place.odb                e657bada    e657bada    yes
 tile 3_scan.odb                 b7ecea9a    b7ecea9a    yes
 tile 4_cts.odb                  2a7919ff    2a7919ff    yes
+tile 5_grt.odb                  776177b2    59d1e676    no
 top synth.v                     89a2467a    89a2467a    yes
 top 2_floorplan.odb             3b52a312    3b52a312    yes
 ==============================  ==========  ==========  =====
 
+The two global routes wrote the same log line for line, with the same
+figures (setup +4.3 ps, hold -4.7 ps, 32,707 cells), and dumps of every
+instance (name, cell, place), every net's connections, non-default rule
+and route guides are the same. The databases still differ in 273 bytes,
+most of them in one region past the nets. Which data that is was not
+found (the pin access that the stage runs on several threads is one
+candidate), nor whether the detailed route reads it.
+
 The new order is a fifth one, so the flow of commit 0705599 does not give
 the signed tile of commit 55ede64 either: both levels are built and signed
-off again from it. Stages after the tile's tree were not compared a second
-time. The detailed router was shown earlier to depend on its thread count,
-which the route stages pin.
+off again from it. Stages after the tile's global route were not run a
+second time. The detailed router was shown earlier to depend on its thread
+count, which the route stages pin.
+
+The clean run's global route took 52 minutes, against 10 for the signed
+tile's. Its hold repair reroutes with the incremental global router after
+each step, and here the reroutes ran the router's congestion passes and
+dropped the non-default rule of window clock nets (GRT-0273), which the
+signed tile's route did once.

@@ -163,12 +163,15 @@ typical-only views, so they are estimates.
   and fe4e22e) were stopped at the tile's global route, and their tiles
   were not the signed tile, for the cause in
   [runs/repeatability.rst](runs/repeatability.rst).
-* The tile's global route in the clean run spends most of its time in
-  hold repair: each repair step reroutes with the incremental global
-  router, which runs its congestion passes and drops the non-default
-  rule of some window clock nets, where the signed tile's route repaired
-  hold in minutes. The stage still ends, but run time grows by an hour or
-  more.
+* The tile's global route in the clean run took 52 minutes, against 10
+  for the signed tile. Its hold repair reroutes with the incremental global
+  router after each step, and there the reroutes ran the router's
+  congestion passes and dropped the non-default rule of window clock nets.
+* The tile's global-route database of the clean run and of a second run
+  in another environment differ in 273 bytes, though their logs, figures,
+  instances, connections and route guides are the same. Which data differs,
+  and whether detailed routing reads it, was not found
+  ([runs/repeatability.rst](runs/repeatability.rst)).
 * The signed tile was built by the flow of commit 55ede64 and the signed
   top by that of fe4e22e. Neither is rebuilt to the bit by the committed
   flow (commit 0705599 changed the order of the tie cells), so both
