@@ -81,10 +81,15 @@ top 2_floorplan.odb             3b52a312    3b52a312    yes
 The two global routes wrote the same log line for line, with the same
 figures (setup +4.3 ps, hold -4.7 ps, 32,707 cells), and dumps of every
 instance (name, cell, place), every net's connections, non-default rule
-and route guides are the same. The databases still differ in 273 bytes,
-most of them in one region past the nets. Which data that is was not
-found (the pin access that the stage runs on several threads is one
-candidate), nor whether the detailed route reads it.
+and route guides are the same. The databases still differ in 273 bytes.
+A dump of each instance's pin access shows where: two buffers added by the
+electrical repair after global route (`u_window/wire3901` and
+`u_profile_table/load_slew3913`) have their pin-access classes numbered the
+other way round (2 and 3), and the masters' lists of access patterns
+follow that numbering. Every pin's preferred access point is the same in
+both. Pin access for new cells runs on several threads, which explains the
+numbering but was not confirmed in the tool. Whether the detailed route
+comes out the same from both was not run.
 
 The new order is a fifth one, so the flow of commit 0705599 does not give
 the signed tile of commit 55ede64 either: both levels are built and signed

@@ -169,8 +169,10 @@ typical-only views, so they are estimates.
   congestion passes and dropped the non-default rule of window clock nets.
 * The tile's global-route database of the clean run and of a second run
   in another environment differ in 273 bytes, though their logs, figures,
-  instances, connections and route guides are the same. Which data differs,
-  and whether detailed routing reads it, was not found
+  instances, connections, route guides and preferred pin access points are
+  the same: two buffers added after global route have their pin-access
+  classes numbered the other way round. Whether the detailed route comes
+  out the same from both was not run
   ([runs/repeatability.rst](runs/repeatability.rst)).
 * The signed tile was built by the flow of commit 55ede64 and the signed
   top by that of fe4e22e. Neither is rebuilt to the bit by the committed
