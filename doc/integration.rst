@@ -250,8 +250,9 @@ file                                  how it is made
                                       which the tiles' layout is merged
 ``sce.lef``                           ``write_abstract_lef -bloat_occupied_layers``, with
                                       M1 to M9 blocked over the block
-``sce_MODE_CORNER.lib``               ``write_timing_model``, one mode and one corner a
-                                      session, on the sign-off SPEF
+``sce_MODE_CORNER.lib``               ``write_timing_model`` at five input slews, one
+                                      mode and one corner a session, on the sign-off
+                                      SPEF, joined with the measured checks
 ``sce.v``                             ``write_verilog -remove_cells`` with the fill,
                                       decap and tap masters
 ``sce.phys.v``                        ``write_verilog`` with every cell
@@ -267,9 +268,17 @@ mean clock arrival, while the effective SDC has the reference pins resolved
 and stands alone.
 
 The Liberty views are written from the mode's SDC without its driving cell,
-because ``write_timing_model`` would count the driver into every arc. They
-carry no derate and no source latency, and give the clock tree's insertion
-for each clock. Each view keeps only the arcs that its mode's constraints
+because ``write_timing_model`` would count the driver into every arc, and
+without its input delays. The model is written at input slews of 0, 40, 80,
+160 and 320 ps. Each input's setup and hold against each clock it reaches
+is measured again at every slew under the SDC's derates, and the view gives
+it as a table over the input's transition (the top's ``core_rst_n`` and
+``fabric_rst_n`` have tables against both clocks). A path from an input to
+an output is a table over transition and load, without the derate, which
+the chip's analysis applies to it. Every input with a table carries a
+160 ps max_transition, the limit on the tile's pins that the top was signed
+with. The views carry no source latency and give the clock tree's insertion
+for each clock, for a 0 ps edge at the clock port. Each view keeps only the arcs that its mode's constraints
 leave, so the chip's analysis of a mode should read the views of that mode.
 In the top's views each tile is timed by the flow's tile view that the
 top's sign-off read; for the layout of commit 005a29d that view lacked wire
@@ -290,6 +299,7 @@ SIGNOFF OPEN: 28 checks pass, DRC among them, with setup +32.8 ps and hold
 of that top passes in all four sessions (``make flat-timing``).
 Open, with the run of each figure:
 
-* The hand-off views of both levels are still written by
-  ``write_timing_model`` alone, with scalar checks at no input slew.
+* The hand-off views' check tables were written from the signed tile and
+  the top of commit fe4e22e. No chip-level timer has read them, and they
+  were not compared with flat timing.
 * The top's mutant draw catches 25 of 30, against 26 (signoff/pending).

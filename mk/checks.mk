@@ -53,7 +53,7 @@ CASES := tests/cases
 
 .PHONY: checks-selftest selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 
-checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
+checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
 	@echo "checks-selftest: every check fails on its bad input"
 
 selftest-four-state:

@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF := HANDOFF_THREADS=$(HANDOFF_THREADS) tclsh scripts/handoff.tcl
 
-.PHONY: handoff handoff-tile handoff-top selftest-handoff
+.PHONY: handoff handoff-tile handoff-top selftest-handoff selftest-handoff-views
 
 handoff: handoff-tile handoff-top
 
@@ -22,3 +22,29 @@ selftest-handoff: gds-tile
 	mkdir -p $(HANDOFF_DIR)
 	! HANDOFF_SIGNOFF=tests/cases/handoff $(HANDOFF) sce_tile $(HANDOFF_DIR)/selftest > $(HANDOFF_DIR)/selftest.log 2>&1
 	grep "is not the file that the sign-off run in tests/cases/handoff/sce_tile read" $(HANDOFF_DIR)/selftest.log
+
+# The hand-off join must stop when its plain measurement of a check is not
+# the model's own value. It reads the flow join's cases, with the clock pin
+# put into each measurement line.
+HANDOFF_VIEW_CASES := tests/cases/view_slew_tables
+HANDOFF_VIEW_TEST := $(HANDOFF_DIR)/selftest_views
+
+selftest-handoff-views:
+	mkdir -p $(HANDOFF_VIEW_TEST)
+	for name in plain_0 plain_80 plain_80_off derated_0 derated_80; do \
+	    sed 's/^d\t/d\tclk\t/' $(HANDOFF_VIEW_CASES)/$$name.tsv > $(HANDOFF_VIEW_TEST)/$$name.tsv || exit 1; \
+	done
+	python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/good.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_0.lib $(HANDOFF_VIEW_CASES)/model_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80
+	grep -q 'values("110.00000, 131.00000")' $(HANDOFF_VIEW_TEST)/good.lib
+	grep -q 'max_transition : 80.00000' $(HANDOFF_VIEW_TEST)/good.lib
+	grep -q 'cell_rise(delay_slew_load)' $(HANDOFF_VIEW_TEST)/good.lib
+	! python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/bad.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_0.lib $(HANDOFF_VIEW_CASES)/model_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80_off.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80 > $(HANDOFF_VIEW_TEST)/bad.log 2>&1
+	grep "d: setup_rising rise_constraint to clk at slew 80: model 120.000, measured 122.000" $(HANDOFF_VIEW_TEST)/bad.log

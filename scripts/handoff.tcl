@@ -82,6 +82,7 @@ proc session {name script outputs args} {
     global out_dir threads
     set log $out_dir/logs/$name.log
     puts "handoff $::level: $name, log in $log"
+    set start [clock seconds]
     set env_words [list HANDOFF_LEVEL=$::level HANDOFF_DESIGN=$::design HANDOFF_OUT=$out_dir \
                        HANDOFF_DB=$out_dir/$::design.odb HANDOFF_TILE_VIEWS=$::tile_views {*}$args]
     if {[catch {exec env {*}$env_words timeout 3600 \
@@ -90,6 +91,7 @@ proc session {name script outputs args} {
     }
     if {[catch {exec grep -m1 {^\[ERROR} $log} line] == 0} { fail "$name: $line" }
     foreach output $outputs { require $out_dir/$output }
+    puts "handoff $::level: $name took [expr {[clock seconds] - $start}] s"
 }
 
 session layout scripts/handoff_layout.tcl [list $design.lef $design.v $design.phys.v]

@@ -8,20 +8,24 @@ set corner $::env(HANDOFF_CORNER)
 
 # View SDC
 # The mode's SDC without its port driver, because write_timing_model would
-# count the driver's delay into every arc of the view
+# count the driver's delay into every arc of the view. Its input delays are
+# left out as well. The model sets its own arrivals at the inputs, and the
+# check measurement below launches each input from each clock in turn, which
+# an input delay with a reference pin would not allow, since OpenSTA can
+# neither unset it nor replace it with another clock's.
 set mode_sdc $out_dir/$design.$mode.sdc
 set channel [open $mode_sdc]
-set lines [split [read $channel] \n]
+set lines [split [regsub -all {\\\n\s*} [read $channel] { }] \n]
 close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength [lsearch -all -regexp $kept {^[^#]*set_driving_cell}]]} {
-    error "$mode_sdc sets a driving cell in a form that the view SDC cannot leave out"
+set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_input_delay)\s}]
+if {[llength [lsearch -all -regexp $kept {^[^#]*(set_driving_cell|set_input_delay)}]]} {
+    error "$mode_sdc sets a driving cell or an input delay in a form that the view SDC cannot leave out"
 }
 set view_sdc $out_dir/logs/$design.$mode.view.sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
-puts "view SDC $view_sdc: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
+puts "view SDC $view_sdc: [expr {[llength $lines] - [llength $kept]}] set_driving_cell and set_input_delay lines left out"
 
 # The tile's views that the top's sign-off read, copied and checked by the caller
 if {[info exists tile_libs]} {
@@ -65,5 +69,44 @@ set_propagated_clock [all_clocks]
 # The chip's tree delivers the clock to the port
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model gives each input's setup and hold, and each path from
+# an input to an output, at one input slew, and leaves the SDC's derates
+# out. As for the flow's tile views, the model is written at each slew
+# below and each input's setup and hold is measured again at each slew,
+# under the derates and without them.
 set library ${design}_${mode}_$corner
-write_timing_model -library_name $library $out_dir/$library.lib
+set view_slews {0 40 80 160 320}
+set data_inputs [all_inputs -no_clocks]
+file mkdir $out_dir/logs/views
+set models {}
+foreach slew $view_slews {
+    set_input_transition $slew $data_inputs
+    set model $out_dir/logs/views/${library}_$slew.lib
+    write_timing_model -library_name $library $model
+    lappend models $model
+    puts "model at $slew ps: $model"
+}
+
+source scripts/input_checks.tcl
+foreach kind {derated plain} {
+    if {$kind eq "plain"} { unset_timing_derate }
+    foreach slew $view_slews {
+        set_input_transition $slew $data_inputs
+        set file $out_dir/logs/views/${library}_checks_${kind}_$slew.tsv
+        input_checks $file
+        lappend checks($kind) $file
+        puts "checks $kind at $slew ps: $file"
+    }
+}
+
+# Every input with a table carries a max_transition of 160 ps, the limit on
+# the tile's pins that the top was signed with. The tables run on to 320 ps,
+# so the chip's repair stays well inside them. The kit's own 320 ps would not
+# do, since an input net adds up to 6.6 ps of slew before its first cell
+# (tile, slow corner), which would then break the kit's limit. Clock inputs
+# get none, because the models give their arcs for a 0 ps edge at the port.
+set view_max_transition 160
+puts [exec python3 scripts/handoff_slew_tables.py --out $out_dir/$library.lib \
+    --slews {*}$view_slews --models {*}$models \
+    --plain-checks {*}$checks(plain) --derated-checks {*}$checks(derated) \
+    --max-transition $view_max_transition]

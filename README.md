@@ -178,9 +178,14 @@ typical-only views, so they are estimates.
   top by that of fe4e22e. Neither is rebuilt to the bit by the committed
   flow (commit 0705599 changed the order of the tie cells), so both
   levels must pass sign-off again on the clean run's layouts.
-* The hand-off Liberty (`scripts/handoff_timing.tcl`) is still written by
-  write_timing_model alone, at no input slew and without the derates; it
-  does not yet take the tables that the flow's views now have.
+* The hand-off Liberty views now carry check tables over the input's
+  transition, measured under the SDC's derates, but no chip-level timer
+  has read them and their checks were not compared with flat timing. They
+  were written from the signed tile and the top of commit fe4e22e, not
+  yet from the clean run's layouts. The measurement and the join repeat
+  the flow's tile views in scripts of their own
+  (`scripts/input_checks.tcl`, `scripts/handoff_slew_tables.py`), so that
+  the tile's view stages keep their keys until the next flow change.
 * In the two-tile power run the root gates of the six empty tiles still
   switch at about 3% of a busy gate's power. The broadcast beats that
   every tile takes were not confirmed as the cause.
@@ -263,7 +268,7 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 | --- | --- | --- |
 | database, GDS | `LEVEL.odb`, `LEVEL.gds` | copies of the final layout (`make gds-tile`, `make gds-top`) |
 | abstract | `LEVEL.lef` | `write_abstract_lef -bloat_occupied_layers` on the final database |
-| Liberty | `LEVEL_MODE_CORNER.lib`, func and shift at slow, typical and fast | `write_timing_model`, one session each, on the sign-off SPEF, from the mode's SDC without its driving cell |
+| Liberty | `LEVEL_MODE_CORNER.lib`, func and shift at slow, typical and fast | `write_timing_model` at input slews of 0, 40, 80, 160 and 320 ps, one session each, on the sign-off SPEF and the mode's SDC without its driving cell and input delays. Each input's setup and hold against each clock is measured again at every slew under the SDC's derates and becomes a table over the input's transition, and a path from an input to an output becomes a table over transition and load. Every input with a table carries a 160 ps max_transition (`scripts/handoff_slew_tables.py`; `make selftest-handoff-views` shows it stopping on a measurement that is not the model's) |
 | netlist | `LEVEL.v`, `LEVEL.phys.v` | `write_verilog -remove_cells` with the fill, decap and tap cells, and `write_verilog` |
 | parasitics | `LEVEL.SS.spef`, `LEVEL.TT.spef`, `LEVEL.FF.spef` | copies of the sign-off run's extraction (`build/signoff/LEVEL/parasitics`) |
 | constraints | `LEVEL.MODE.sdc`, `LEVEL.MODE.CODE.effective.sdc` | copies of `constraints/` and of the SDC as the sign-off run read it |
