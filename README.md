@@ -88,8 +88,11 @@ is not the signed tile's, so the committed flow builds both levels anew,
 and the figures below are those of the earlier layouts until the clean
 run of commit 0705599 replaces them. That run, `make -j2 signoff` in a
 checkout of its own with an empty build folder and the CI environment,
-takes about 7 hours at the present stage times, longer than one working
-session, and takes up from its last finished stage in the next.
+routed the tile with no fault and then stopped in the tile's ECO stage,
+where routing two new hold buffers among the held wires left one short
+([runs/eco_release.rst](runs/eco_release.rst)). Neither level of the
+committed flow is signed off until that stage is mended and the run
+finishes.
 
 Figures below name the run or command that made them. The tile's sign-off
 figures come from `signoff run signoff/sce_tile.toml --record` on the
@@ -157,9 +160,13 @@ typical-only views, so they are estimates.
   flops and regions of 69% to 77% cell area
   ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
 * `make signoff` from a clean checkout has not been run end to end. The
-  clean run of commit 0705599 was started in a checkout of its own under
-  `/var/cache` with an empty build folder (log kept beside it) and stops
-  with this working session. The two earlier clean runs (commits 38cd36d
+  clean run of commit 0705599, in a checkout of its own under
+  `/var/cache` with an empty build folder (log kept beside it), routed the
+  tile (3 h 6 min on 12 threads, 0 faults, slowed by other jobs) and then
+  stopped in the tile's ECO stage: two hold buffers were added for a
+  2.1 ps miss, and routing them among the held wires left one short
+  against a held wire that three attempts at releasing it did not remove
+  ([runs/eco_release.rst](runs/eco_release.rst)). The two earlier clean runs (commits 38cd36d
   and fe4e22e) were stopped at the tile's global route, and their tiles
   were not the signed tile, for the cause in
   [runs/repeatability.rst](runs/repeatability.rst).
