@@ -26,8 +26,9 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
 gives SIGNOFF PASS (27 checks) on the tile built by the flow of commit
-55ede64, recorded in [runs/signoff.csv](runs/signoff.csv). The top `sce`
-is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
+55ede64, recorded in [runs/signoff.csv](runs/signoff.csv). Since commit
+0705599 the committed flow builds a different tile, which has not yet been
+through sign-off (see below). The top `sce` is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
 freeze section). The RTL, reference model and testbench are complete at
 full size and agree bit for bit, and the benches cover every line and
 branch of both levels.
