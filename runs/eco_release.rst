@@ -44,9 +44,15 @@ read back with `read_guides`
 A session that stopped before routing printed the guides made from the
 wiring: on M1 they span 6.84 to 8.55 um by 41.04 to 42.75 um, and the
 buffer's pin A lies at 7.632 to 7.687 um by 41.913 to 42.057 um, inside
-them. So the router's second run does not see the guides that the
-database holds for the released net. Whether it keeps the state of its
-first run was not found. None of the three changes is in the flow.
+them. One difference stands out: the global router gives each via its
+own guide, on the lower layer with the upper layer as its via layer,
+while the guides made from the wiring name their own layer only, so
+nothing in them joins M1 to M2. A fourth run released the net before the
+first route of the session and read the same kind of guides back; the
+router then stopped at once with DRT-0218 on other nets, whose written
+guides had lost their via layers. So the guides' via layers are the
+likely cause, but that was not confirmed. None of the changes is in the
+flow.
 
 Open
 ====
