@@ -225,6 +225,74 @@ proc reroute_net {net grt_block} {
     }
 }
 
+# A held net that an earlier session released is routed again along its
+# own wiring, which was legal among its neighbours: from the global route
+# it took other tracks at its far pins and met other held wires there. Its
+# guides are the global-route cells under each former wire, on the wire's
+# layer, and under each former via, on the via's lower layer with the upper
+# one as via layer, as the global router writes them: without the via
+# guides the router finds the layers unconnected (DRT-0218).
+proc reroute_along_wiring {net patches grid} {
+    lassign $grid xs ys
+    lassign [wire_shapes [$net getWire] $patches] rects vias
+    set guides [dict create]
+    foreach rect $rects {
+        lassign $rect layer left bottom right top
+        set box [gcell_box $xs $ys $left $bottom $right $top]
+        dict set guides [list [$layer getName] [$layer getName] {*}$box] 1
+    }
+    foreach via $vias {
+        lassign $via tech_via x y
+        set bottom [$tech_via getBottomLayer]
+        set top [$tech_via getTopLayer]
+        set box [gcell_box $xs $ys $x $y $x $y]
+        dict set guides [list [$bottom getName] [$top getName] {*}$box] 1
+    }
+    set tech [ord::get_db_tech]
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach guide [dict keys $guides] {
+        lassign $guide layer via_layer left bottom right top
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+            [odb::new_Rect $left $bottom $right $top] 0
+    }
+}
+
+# The global-route cells that a rectangle touches, as one box
+proc gcell_box {xs ys left bottom right top} {
+    return [list [grid_below $xs $left] [grid_below $ys $bottom] \
+        [grid_above $xs $right] [grid_above $ys $top]]
+}
+
+proc grid_below {lines value} {
+    set found [lindex $lines 0]
+    foreach line $lines {
+        if {$line > $value} break
+        set found $line
+    }
+    return $found
+}
+
+proc grid_above {lines value} {
+    foreach line $lines {
+        if {$line > $value} { return $line }
+    }
+    return [lindex $lines end]
+}
+
+# Grid lines of the global route, x and y, from a block that has them
+proc gcell_grid {block} {
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} { error "[$block getName] has no global-route grid" }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    # The last cell ends at the die's edge
+    set die [$block getDieArea]
+    if {[$die xMax] > [lindex $xs end]} { lappend xs [$die xMax] }
+    if {[$die yMax] > [lindex $ys end]} { lappend ys [$die yMax] }
+    return [list $xs $ys]
+}
+
 proc over_cells {rects boxes} {
     foreach rect $rects {
         lassign $rect layer left bottom right top
@@ -239,9 +307,10 @@ proc over_cells {rects boxes} {
     return 0
 }
 
-# Hold every routed signal net but the changed ones and those over changed
-# cells, which are returned. Cap sizes are given per layer in um.
-proc hold_kept_nets {def changed cells caps grt_block} {
+# Hold every routed signal net but the changed ones, those over changed
+# cells and those released by an earlier session, which are returned. Cap
+# sizes are given per layer in um.
+proc hold_kept_nets {def changed cells caps grt_block released} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set caps [dict map {layer size} $caps {
@@ -252,12 +321,16 @@ proc hold_kept_nets {def changed cells caps grt_block} {
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
     set patches [def_patches $def]
+    set grid [gcell_grid $grt_block]
     set held 0
     set rerouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         if {[$net getName] in $changed} continue
-        if {[over_cells [lindex [wire_shapes [$net getWire] {}] 0] $boxes]} {
+        if {[$net getName] in $released} {
+            reroute_along_wiring $net $patches $grid
+            lappend rerouted [$net getName]
+        } elseif {[over_cells [lindex [wire_shapes [$net getWire] {}] 0] $boxes]} {
             reroute_net $net $grt_block
             lappend rerouted [$net getName]
         } else {
@@ -265,8 +338,42 @@ proc hold_kept_nets {def changed cells caps grt_block} {
             incr held
         }
     }
-    puts "eco: $held kept nets held as special wires, [llength $rerouted] over changed cells routed again"
+    puts "eco: $held kept nets held as special wires, [llength $rerouted] routed again\
+        ([llength $released] released by an earlier session)"
     return $rerouted
+}
+
+# The router cannot move a held wire, so a fault between a routed net and a
+# held one can stand through every pass: in one tile ECO the router took a
+# pin's access point under a held M2 wire that crossed the pin. A second
+# detailed_route in the same session stops on the released net's guides
+# (DRT-0218), so the held nets that the faults name are written to the
+# release file, and a new session from the DEF routes them again from their
+# global route (flow/lib/eco_route_sessions.tcl). Returns how many were added.
+proc release_faulted {report routed file} {
+    set names {}
+    if {[file exists $file]} { set names [read_names $file] }
+    if {![file exists $report]} { error "router fault report $report is missing" }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    set added {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name in $routed || $name in $names || $name in $added} continue
+        set net [$block findNet $name]
+        # The report may give a bus bit without the database's escapes
+        if {$net eq "NULL"} {
+            set name [string map {\[ \\\[ \] \\\]} $name]
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$name in $routed || $name in $names || $name in $added} continue
+        lappend added $name
+    }
+    write_names $file [concat $names $added]
+    puts "eco: [llength $added] held nets in the router's faults released for a new session: $added"
+    return [llength $added]
 }
 
 # Router faults left by the last detailed_route; a missing count is a failure

@@ -83,8 +83,12 @@ dict for {name value} [dict get $spec env] { lappend settings "$name=$value" }
 
 # The key covers content only, never file dates, so a fresh checkout or a
 # touched file rebuilds nothing. A changed key upstream changes this one.
+# A stage that runs its tools from a tclsh script names them (tools), so
+# that their versions key it as a tool's own stage is keyed.
 set listing [file_digests $inputs]
-set key [sha256 [join [list $listing $values $upstream $settings [tool_version [dict get $spec tool]]] \n]]
+set version [tool_version [dict get $spec tool]]
+if {[dict exists $spec tools]} { set version [lmap tool [dict get $spec tools] { tool_version $tool }] }
+set key [sha256 [join [list $listing $values $upstream $settings $version] \n]]
 
 set outputs [lmap name [dict get $spec outputs] { string cat $out_dir/ $name }]
 set stamp $out_dir/$stage.stamp

@@ -118,6 +118,9 @@ set grt_setup_margin_ps 20
 # at fast, as sign-off does (-0.531 ps), so 1 ps covers the difference.
 set eco_hold_margin_ps 1
 set eco_route_passes 10
+# New sessions in which held nets that the router's faults name are routed
+# again from their global route (flow/lib/eco_route_sessions.tcl)
+set eco_release_rounds 2
 set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
 set layout_name eco
 
@@ -174,10 +177,10 @@ set stages [dict create \
                    settings [concat $common_settings max_layer min_clock_layer route_adjustments \
                              eco_hold_margin_ps] \
                    outputs {eco_repair.odb eco_repair.def eco_repair.guide eco_nets.txt eco_cells.txt}] \
-    eco_route [dict create tool openroad script flow/sce/eco_route.tcl after eco_repair \
-                   inputs [list flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $tile_lef] \
+    eco_route [dict create tool tclsh script flow/lib/eco_route_sessions.tcl tools openroad after eco_repair \
+                   inputs [list flow/sce/eco_route.tcl flow/lib/flow.tcl flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $tile_lef] \
                    settings [concat $common_settings tile_lef max_layer min_clock_layer \
-                             eco_route_passes eco_hold_caps] \
+                             eco_route_passes eco_hold_caps eco_release_rounds] \
                    threads 4 outputs {eco_route.def eco_routed.txt}] \
     eco       [dict create tool openroad script flow/sce/eco.tcl after eco_route \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $sdc(func) $tile_libs] \

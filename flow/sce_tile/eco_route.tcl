@@ -15,6 +15,9 @@ set grt_db [odb::dbDatabase_create]
 odb::read_db $grt_db $out_dir/5_grt.odb
 set grt_block [[$grt_db getChip] getBlock]
 
+# Held nets that an earlier session's faults named, routed again here
+set released {}
+if {[file exists $out_dir/eco_release.txt]} { set released [read_names $out_dir/eco_release.txt] }
 set changed [read_names $out_dir/eco_nets.txt]
 set cells [read_names $out_dir/eco_cells.txt]
 # With nothing changed, nothing is routed and the routed layout stands
@@ -23,7 +26,7 @@ if {[llength $changed] == 0 && [llength $cells] == 0} {
     set faults 0
     puts "eco: repair changed nothing, no net to route"
 } else {
-    set rerouted [hold_kept_nets $out_dir/eco_repair.def $changed $cells $eco_hold_caps $grt_block]
+    set rerouted [hold_kept_nets $out_dir/eco_repair.def $changed $cells $eco_hold_caps $grt_block $released]
     detailed_route -output_drc $report_dir/7_eco_route_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
     set faults [route_faults]
 }
@@ -31,4 +34,7 @@ if {[llength $changed] == 0 && [llength $cells] == 0} {
 write_def $out_dir/eco_route.def
 write_names $out_dir/eco_routed.txt [concat $changed $rerouted]
 puts "eco: [llength $changed] changed and [llength $rerouted] kept nets routed, $faults router faults"
+if {$faults > 0} {
+    release_faulted $report_dir/7_eco_route_drc.rpt [concat $changed $rerouted] $out_dir/eco_release.txt
+}
 check_routed $faults 0

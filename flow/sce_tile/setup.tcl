@@ -97,12 +97,20 @@ set eco_cap_margin 0
 set eco_hold_margin_ps 0
 # Passes of the router for the changed nets among the held wires
 set eco_route_passes 10
-# Caps on held M2 and M3 wires (length beyond each end, width beside it,
-# um). A new wire must stay 0.020 from a held corner and 0.031 from a facing
-# line end, where the router keeps only its spacing of 0.018. Spacing to the
-# caps makes up the difference. Caps on M4 and M5, as wide as their corner
-# rule needs (0.016), blocked the next track and left 257 shorts on M4.
-set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
+# New sessions in which held nets that the router's faults name are routed
+# again from their global route (flow/lib/eco_route_sessions.tcl)
+set eco_release_rounds 2
+# Caps on held wires (length beyond each end, width beside it, um, per
+# layer), for the corner and line-end spacing that the router does not keep
+# from a special net. The tile holds none. With caps of 0.013 and 0.002 on
+# M2 and M3, a kept net routed again over a new hold buffer could not reach
+# its pin at its former access point, took the next one, under a held M2
+# wire, and the short stood through ten passes; without caps the same
+# session routed with 0 faults after two passes, through the former access
+# point. Sign-off's DRC on the ECO layout judges the spacing. Caps on M4
+# and M5, as wide as their corner rule needs (0.016), had blocked the next
+# track and left 257 shorts on M4.
+set eco_hold_caps {}
 set layout_name eco
 
 # Modes, with the test controls left free in the flow
@@ -155,11 +163,11 @@ set stages [dict create \
                    settings [concat $common_settings max_layer min_clock_layer route_adjustments \
                              eco_hold_margin_ps eco_slew_margin eco_cap_margin] \
                    outputs {eco_repair.odb eco_repair.def eco_repair.guide eco_nets.txt eco_cells.txt}] \
-    eco_route [dict create tool openroad script flow/sce_tile/eco_route.tcl after eco_repair \
-                   inputs [list flow/lib/route.tcl flow/lib/eco.tcl] \
+    eco_route [dict create tool tclsh script flow/lib/eco_route_sessions.tcl tools openroad after eco_repair \
+                   inputs [list flow/sce_tile/eco_route.tcl flow/lib/flow.tcl flow/lib/route.tcl flow/lib/eco.tcl] \
                    settings [concat $common_settings max_layer min_clock_layer \
-                             eco_route_passes eco_hold_caps] \
-                   outputs {eco_route.def eco_routed.txt}] \
+                             eco_route_passes eco_hold_caps eco_release_rounds] \
+                   threads 6 outputs {eco_route.def eco_routed.txt}] \
     eco       [dict create tool openroad script flow/sce_tile/eco.tcl after eco_route \
                    inputs [list flow/lib/route.tcl flow/lib/eco.tcl $sdc(func)] \
                    settings $common_settings outputs {eco.odb eco.def eco.v}] \
