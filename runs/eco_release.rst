@@ -54,12 +54,65 @@ guides had lost their via layers. So the guides' via layers are the
 likely cause, but that was not confirmed. None of the changes is in the
 flow.
 
+Further attempts
+================
+
+Commit c58e89d followed the lead above. The ECO route became a stage of
+sessions (``flow/lib/eco_route_sessions.tcl``): a session that ends with
+faults against held nets writes those nets to ``eco_release.txt`` and
+fails, and the next session, from the DEF, routes them again. Each row is
+a run on the eco_repair DEF of the clean run, at 6 threads unless noted.
+
+=============================================  ===========================================
+change                                         result
+=============================================  ===========================================
+second session, `_2308_` released, guides      no DRT-0218; 78 faults after the first pass,
+from the global route                          1 after ten: a spacing fault on M3 between
+                                               `_2308_` and held `net1890`, 0.1 um from
+                                               the pin `_5764_/A1` of `_2308_`
+third session, `net1890` released as well      173 faults after the first pass, 8 after
+(a net of 24 pins)                             ten, naming 6 more held nets; the stage
+                                               failed with its two rounds spent
+second session, `_2308_` guided along its      no DRT-0218 in a new session with a via
+own wiring, with a guide for each former via   guide at each former via; otherwise the
+(lower layer, upper layer as via layer)        same faults as from the global route
+held nets crossing a pin of a net routed       23 nets in round 1 and 336 in round 2; 753
+anew released in rounds (one and two rounds,   and 3,538 faults after the first pass;
+4 threads)                                     stopped
+plain ``detailed_route`` on the eco_repair     the router routes every net again: 10% of
+database, every wire kept                      the first pass in 5 min 40 s; stopped
+no caps on held wires, first session           21 faults after the first pass, 0 after the
+                                               second; `_1307_` reaches `_6200_/B2` at its
+                                               former access point (8.073, 42.003)
+=============================================  ===========================================
+
+Cause
+-----
+
+The held wires of the tile carried caps, 0.013 um beyond each end and
+0.002 um beside it on M2 and M3, because the router keeps only its plain
+spacing from a special net at corners and line ends. Every held
+rectangle got them, via landings included, and a square landing is
+capped on all four sides. With the caps, `_1307_` reached its pin at
+(8.073, 42.039), under the held M2 wire of `_2308_`, and without them at
+(8.073, 42.003), where the routed tile had it. Which cap closed the
+former access point was not traced.
+
+Fix
+---
+
+The tile holds its kept wires without caps (``eco_hold_caps`` is empty in
+the tile's setup). Sign-off's DRC on the ECO layout judges the corner and
+line-end spacing that the caps stood for. The top keeps its caps: its
+ECO routed with them without a fault. The session stage stays, with two
+release rounds, and a released net is routed along its own wiring; no run
+so far has closed a fault that way, so it is a fallback, not a proven
+fix.
+
 Open
 ====
 
-The clean run stops at the tile's `eco_route` stage. The next attempt
-should route the released nets in a session of its own, from a DEF and a
-guide file written after the first round, so that the router starts from
-the database. Until then the ECO stage cannot mend a fault between a
-routed net and a held one, and a clean `make signoff` of commit 0705599
-does not get past the tile's ECO.
+The clean run of c58e89d continues from the tile's ECO stage; the stages
+before it have the same keys as in the run of 0705599 and were not run
+again. Whether the uncapped ECO layout passes sign-off's DRC is decided
+by that run.
