@@ -103,7 +103,12 @@ proc read_names {file} {
 # cell's pins, so such a net is routed again from its global route. The
 # router does not check corner spacing or line ends against a special net,
 # so held rectangles on the layers that the setup names get a cap at both
-# ends, which the router keeps its spacing from.
+# ends, which the router keeps its spacing from. A via's landing gets no
+# cap: it is capped on every side where it is square, and on a landing of
+# 0.028 by 0.018 the caps kept a rerouted net from its former access point
+# on the next track, so that it shorted a held M2 wire; with caps on wire
+# ends only, that tile ECO routed with 0 faults and passed sign-off's
+# routing rules.
 
 # The router's patches, which a wire's path shapes do not include, by net
 proc def_patches {def} {
@@ -126,7 +131,8 @@ proc def_patches {def} {
 }
 
 # Metal rectangles of a wire and its patches, as {layer xMin yMin xMax yMax},
-# and its vias as {via x y}
+# a via's landings marked with a sixth element "via", and its vias as
+# {via x y}
 proc wire_shapes {wire patches} {
     set tech [ord::get_db_tech]
     set rects {}
@@ -147,7 +153,7 @@ proc wire_shapes {wire patches} {
                     set layer [$box getTechLayer]
                     if {[$layer getType] ne "ROUTING"} continue
                     lappend rects [list $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] via]
                 }
             } else {
                 lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -189,9 +195,9 @@ proc hold_net {net patches caps} {
         odb::dbSBox_create $swire {*}$via NONE
     }
     foreach rect $rects {
-        odb::dbSBox_create $swire {*}$rect NONE
+        odb::dbSBox_create $swire {*}[lrange $rect 0 4] NONE
         set layer [[lindex $rect 0] getName]
-        if {![dict exists $caps $layer]} continue
+        if {![dict exists $caps $layer] || [lindex $rect 5] eq "via"} continue
         foreach cap [end_caps $rect {*}[dict get $caps $layer]] {
             lassign $cap layer left bottom right top
             set left [expr {max($left, [$die xMin])}]

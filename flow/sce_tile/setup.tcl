@@ -100,17 +100,14 @@ set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
 # again from their global route (flow/lib/eco_route_sessions.tcl)
 set eco_release_rounds 2
-# Caps on held wires (length beyond each end, width beside it, um, per
-# layer), for the corner and line-end spacing that the router does not keep
-# from a special net. The tile holds none. With caps of 0.013 and 0.002 on
-# M2 and M3, a kept net routed again over a new hold buffer could not reach
-# its pin at its former access point, took the next one, under a held M2
-# wire, and the short stood through ten passes; without caps the same
-# session routed with 0 faults after two passes, through the former access
-# point. Sign-off's DRC on the ECO layout judges the spacing. Caps on M4
-# and M5, as wide as their corner rule needs (0.016), had blocked the next
-# track and left 257 shorts on M4.
-set eco_hold_caps {}
+# Caps on held M2 and M3 wire ends (length beyond each end, width beside
+# it, um), none on via landings (flow/lib/eco.tcl). A new wire must stay
+# 0.020 from a held corner and 0.031 from a facing line end, where the
+# router keeps only its spacing of 0.018. Spacing to the caps makes up the
+# difference: without them, a tile ECO left three M3 corner-spacing faults
+# that only sign-off found. Caps on M4 and M5, as wide as their corner
+# rule needs (0.016), blocked the next track and left 257 shorts on M4.
+set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
 set layout_name eco
 
 # Modes, with the test controls left free in the flow
