@@ -86,15 +86,19 @@ set route_passes 20
 # stage pins it (12, as the signed layout was routed)
 
 # ECO after routing
-# The ECO repairs what misses on the routed tile's own extraction, and
-# nothing else. With margins (20% on slew and capacitance, 15 ps on hold),
-# on a tile that missed nothing, it resized or added 21 cells, and the
-# routing of their 42 nets among the held wires stalled at 63 faults after
-# six passes. Margins against sign-off's extraction are the global
-# route's repair's job.
+# The ECO repairs slew, capacitance and setup where they miss on the routed
+# tile's own extraction. With margins (20% on slew and capacitance, 15 ps
+# on hold), on a tile that missed nothing, it resized or added 21 cells, and
+# the routing of their 42 nets among the held wires stalled at 63 faults
+# after six passes (caps on via landings then; see eco_hold_caps).
+# Hold keeps 5 ps: flat timing at the top times a tile's paths with the
+# top's clock tree at the tile's pin, and the tile of the clean run of
+# 71a584f left hold at +1.8 ps alone, too little to stand on there. On
+# that tile's ECO layout, on the flow's extraction, 6 endpoints had less
+# than 4 ps and 7 less than 6 ps, all of them scan inputs.
 set eco_slew_margin 0
 set eco_cap_margin 0
-set eco_hold_margin_ps 0
+set eco_hold_margin_ps 5
 # Passes of the router for the changed nets among the held wires
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
