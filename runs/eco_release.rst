@@ -109,10 +109,31 @@ release rounds, and a released net is routed along its own wiring; no run
 so far has closed a fault that way, so it is a fallback, not a proven
 fix.
 
+Result
+======
+
+With end caps only (commit 71a584f) the clean run's tile ECO routed the
+two hold buffers' nets in one session, 227 s, with 0 faults, and
+``signoff run signoff/sce_tile.toml`` on its layout passed routing (6 of
+6) and DRC (3 of 3, on 36 of the 105 windows). Without any caps
+(commit c58e89d) the same ECO had routed with 0 faults too, but sign-off
+found three M3 corner-spacing faults against held wires (rule M3.S.6 in
+its DRC)::
+
+    Corner Spacing/M3: clknet_3_0__leaf_u_window/_4745_ and u_window/_0036_ at 8.091 30.369 um
+    Corner Spacing/M3: clknet_3_0__leaf_u_window/_4745_ and u_window/net1915 at 6.219 42.417 um
+    Corner Spacing/M3: u_window/_2381_ and u_window/net1859 at 9.351 42.471 um
+
+Before the change went in, both candidates (caps on M3 alone, and caps
+on M2 and M3 wire ends with none on landings) were routed and checked
+with ``signoff run --only routing`` on copies of the clean run's tile:
+both routed with 0 faults and passed. The flow takes the second, which
+keeps the end caps on both layers.
+
 Open
 ====
 
-The clean run of c58e89d continues from the tile's ECO stage; the stages
-before it have the same keys as in the run of 0705599 and were not run
-again. Whether the uncapped ECO layout passes sign-off's DRC is decided
-by that run.
+The session stage and the routing along a net's own wiring have not yet
+closed a fault in any run. The tile's ECO now keeps 5 ps of hold
+(commit 3990388), which adds buffers; whether their routing among the
+held wires stays clean is decided by the clean run at that commit.

@@ -74,3 +74,5 @@ top_signoff_boundary,sce,signoff,32.8,0.0,7.1,0,0,,22940,fe4e22e
 top_flat_boundary,sce,flat,32.8,0.0,5.1,,,,,fe4e22e
 clean_tile_grt,sce_tile,groute,4.3,0.0,-4.7,0,,5376.5,32707,0705599
 clean_tile_eco_route,sce_tile,eco,,,-2.1,,1,,32709,0705599
+clean_tile_eco_no_caps,sce_tile,signoff,12.5,0.0,1.8,0,3,5376.7,32709,c58e89d
+clean_tile_signoff_end_caps,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,71a584f

@@ -87,13 +87,24 @@ tile's stages through its clock tree, and the top's synthesis and
 floorplan, now give the same databases in two environments. The new order
 is not the signed tile's, so the committed flow builds both levels anew,
 and the figures below are those of the earlier layouts until the clean
-run of commit 0705599 replaces them. That run, `make -j2 signoff` in a
+run of the committed flow replaces them. That run, `make -j2 signoff` in a
 checkout of its own with an empty build folder and the CI environment,
 routed the tile with no fault and then stopped in the tile's ECO stage,
 where routing two new hold buffers among the held wires left one short
-([runs/eco_release.rst](runs/eco_release.rst)). Neither level of the
-committed flow is signed off until that stage is mended and the run
-finishes.
+([runs/eco_release.rst](runs/eco_release.rst)). The cause was the caps
+that the ECO puts on held wires, for the spacing that the router keeps
+only from its own nets: via landings got them on every side, and a
+rerouted net lost its former access point. Commit 71a584f caps wire ends
+only, and the run, continued from the same build folder at that commit
+(every stage before the ECO kept its key), routed the ECO with 0 faults.
+`signoff run signoff/sce_tile.toml` on that tile passed 27 of 28 checks,
+routing and DRC among them, with setup +12.5 ps and hold +1.8 ps; only
+the record check failed, because runs/signoff.csv still holds the signed
+tile's setup of +35.1 ps. Hold of +1.8 ps is too little to carry into
+flat timing at the top, so commit 3990388 gives the tile's ECO 5 ps of
+hold margin, and the clean run goes on from the tile's ECO at that
+commit. Neither level of the committed flow is signed off until that run
+finishes and its figures are recorded.
 
 Figures below name the run or command that made them. The tile's sign-off
 figures come from `signoff run signoff/sce_tile.toml --record` on the
@@ -152,7 +163,11 @@ typical-only views, so they are estimates.
   fe4e22e) leaves 69.1 ps to the cap.
 * The ECO stage's routing of changed nets among held wires is not proven
   on a large change: given 21 margin cells it stalled at 63 faults after
-  six passes.
+  six passes, with the via-landing caps that also caused the short of the
+  clean run. That case was not run again with end caps only. A fault
+  against a held net now releases that net into a new session, routed
+  along its own wiring; no run has yet closed a fault that way
+  ([runs/eco_release.rst](runs/eco_release.rst)).
 * Detailed routing takes 2 hours 11 minutes for the tile on 12 threads
   (first pass 12,518 faults) and 91 minutes for the top on 10 (first pass
   5,434, top of commit fe4e22e); the first three passes each rework nearly the whole tile. Probes
@@ -161,16 +176,14 @@ typical-only views, so they are estimates.
   flops and regions of 69% to 77% cell area
   ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
 * `make signoff` from a clean checkout has not been run end to end. The
-  clean run of commit 0705599, in a checkout of its own under
-  `/var/cache` with an empty build folder (log kept beside it), routed the
-  tile (3 h 6 min on 12 threads, 0 faults, slowed by other jobs) and then
-  stopped in the tile's ECO stage: two hold buffers were added for a
-  2.1 ps miss, and routing them among the held wires left one short
-  against a held wire that three attempts at releasing it did not remove
-  ([runs/eco_release.rst](runs/eco_release.rst)). The two earlier clean runs (commits 38cd36d
-  and fe4e22e) were stopped at the tile's global route, and their tiles
-  were not the signed tile, for the cause in
-  [runs/repeatability.rst](runs/repeatability.rst).
+  clean run in a checkout of its own under `/var/cache` (empty build
+  folder, CI environment, log kept beside it) was started at commit
+  0705599 and moved to commits c58e89d, 71a584f and 3990388 as the ECO
+  stage was mended; each move reran only the stages whose inputs changed.
+  It routed the tile (3 h 6 min on 12 threads, 0 faults, slowed by other
+  jobs). The two earlier clean runs (commits 38cd36d and fe4e22e) were
+  stopped at the tile's global route, and their tiles were not the signed
+  tile, for the cause in [runs/repeatability.rst](runs/repeatability.rst).
 * The tile's global route in the clean run took 52 minutes, against 10
   for the signed tile. Its hold repair reroutes with the incremental global
   router after each step, and there the reroutes ran the router's
