@@ -91,14 +91,18 @@ set route_passes 20
 # on hold), on a tile that missed nothing, it resized or added 21 cells, and
 # the routing of their 42 nets among the held wires stalled at 63 faults
 # after six passes (caps on via landings then; see eco_hold_caps).
-# Hold keeps 5 ps: flat timing at the top times a tile's paths with the
-# top's clock tree at the tile's pin, and the tile of the clean run of
-# 71a584f left hold at +1.8 ps alone, too little to stand on there. On
-# that tile's ECO layout, on the flow's extraction, 6 endpoints had less
-# than 4 ps and 7 less than 6 ps, all of them scan inputs.
+# Hold keeps no margin. With 5 ps (commit 3990388), meant to leave room
+# for flat timing at the top, the ECO added 9 hold buffers, 21 kept nets
+# over them were routed again, and the routing among the held wires ended
+# at 11 faults after ten passes; a second session, with the 7 held nets in
+# those faults released, still had 31 after six passes when it was
+# stopped. So whether the tile's +1.8 ps of
+# hold (clean run of 71a584f) holds up in flat timing is left to
+# make flat-timing, and a shortfall is for the global route's repair,
+# whose hold the clock nets' rules still move after the repair.
 set eco_slew_margin 0
 set eco_cap_margin 0
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 0
 # Passes of the router for the changed nets among the held wires
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
