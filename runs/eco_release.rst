@@ -130,10 +130,31 @@ with ``signoff run --only routing`` on copies of the clean run's tile:
 both routed with 0 faults and passed. The flow takes the second, which
 keeps the end caps on both layers.
 
+A larger ECO
+============
+
+Commit 3990388 gave the tile's ECO 5 ps of hold margin, as room for flat
+timing at the top. The ECO then added 9 hold buffers, and 21 kept nets
+whose M1 or M2 wires lay over them were routed again from their global
+route. The first session went from 277 faults after the first pass to
+11 after ten (1,657 s), naming 7 held nets, among them a clock net and
+``scan_in[0]``. The second session, with those released and routed along
+their own wiring, went from 440 faults after the first pass to 31 after the seventh,
+and was stopped. Two variants ran on a copy of the same ECO and were stopped as
+well: the 21 nets routed along their own wiring (235 faults after the
+first pass, 20 after the fifth), and only nets over the new cells' pins
+routed again, which left 18 of the 21 (227 faults after the first pass,
+21 after the fifth). Commit f0b38d8 sets the margin back to 0.
+
 Open
 ====
 
-The session stage and the routing along a net's own wiring have not yet
-closed a fault in any run. The tile's ECO now keeps 5 ps of hold
-(commit 3990388), which adds buffers; whether their routing among the
-held wires stays clean is decided by the clean run at that commit.
+The session stage and the routing along a net's own wiring have not
+closed a fault in any run, and the ECO does not converge once it routes
+some twenty kept nets again among the held wires. The tile's own hold of
++1.8 ps is left to flat timing at the top. The global route's hold
+repair is followed by an incremental route in which the global router
+drops the non-default rule of congested window clock nets (GRT-0273),
+after which hold on scan links read -4.7 ps at the end of that stage
+where the repair had reached +15 ps; that is where a margin for the top
+belongs.

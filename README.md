@@ -100,10 +100,12 @@ only, and the run, continued from the same build folder at that commit
 `signoff run signoff/sce_tile.toml` on that tile passed 27 of 28 checks,
 routing and DRC among them, with setup +12.5 ps and hold +1.8 ps; only
 the record check failed, because runs/signoff.csv still holds the signed
-tile's setup of +35.1 ps. Hold of +1.8 ps is too little to carry into
-flat timing at the top, so commit 3990388 gives the tile's ECO 5 ps of
-hold margin, and the clean run goes on from the tile's ECO at that
-commit. Neither level of the committed flow is signed off until that run
+tile's setup of +35.1 ps. Commit 3990388 gave the tile's ECO 5 ps of hold margin for flat timing
+at the top, but the routing of the nine hold buffers that it added among
+the held wires did not converge, so commit f0b38d8 sets it back to 0 and leaves the
+tile's +1.8 ps to `make flat-timing`. The clean run goes on from the
+tile's ECO at that commit. Neither level of the committed flow is signed
+off until that run
 finishes and its figures are recorded.
 
 Figures below name the run or command that made them. The tile's sign-off
@@ -168,6 +170,13 @@ typical-only views, so they are estimates.
   against a held net now releases that net into a new session, routed
   along its own wiring; no run has yet closed a fault that way
   ([runs/eco_release.rst](runs/eco_release.rst)).
+* The tile's global route ends with hold at -4.7 ps on scan links (clean
+  run), though its hold repair reached +15 ps: the incremental global
+  route after the repair drops the non-default rule of congested window
+  clock nets (GRT-0273), and the skew on those links moves. The route
+  stage and the ECO then repair what remains without margin, which leaves
+  the tile +1.8 ps of hold alone. The fix belongs in the global route and
+  is not in yet ([runs/eco_release.rst](runs/eco_release.rst)).
 * Detailed routing takes 2 hours 11 minutes for the tile on 12 threads
   (first pass 12,518 faults) and 91 minutes for the top on 10 (first pass
   5,434, top of commit fe4e22e); the first three passes each rework nearly the whole tile. Probes
@@ -178,8 +187,8 @@ typical-only views, so they are estimates.
 * `make signoff` from a clean checkout has not been run end to end. The
   clean run in a checkout of its own under `/var/cache` (empty build
   folder, CI environment, log kept beside it) was started at commit
-  0705599 and moved to commits c58e89d, 71a584f and 3990388 as the ECO
-  stage was mended; each move reran only the stages whose inputs changed.
+  0705599 and moved to commits c58e89d, 71a584f, 3990388 and f0b38d8 as
+  the ECO stage was mended; each move reran only the stages whose inputs changed.
   It routed the tile (3 h 6 min on 12 threads, 0 faults, slowed by other
   jobs). The two earlier clean runs (commits 38cd36d and fe4e22e) were
   stopped at the tile's global route, and their tiles were not the signed
