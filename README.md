@@ -173,9 +173,9 @@ typical-only views, so they are estimates.
 * The tile's global route ends with hold at -4.7 ps on scan links (clean
   run), though its hold repair reached +15 ps: the incremental global
   route after the repair drops the non-default rule of congested window
-  clock nets (GRT-0273), and the skew on those links moves. The route
-  stage and the ECO then repair what remains without margin, which leaves
-  the tile +1.8 ps of hold alone. The fix belongs in the global route and
+  clock nets (GRT-0273), and the skew on those links moves. The ECO after
+  routing then repairs what remains without margin, which leaves the tile
+  +1.8 ps of hold alone. The fix belongs in the global route and
   is not in yet ([runs/eco_release.rst](runs/eco_release.rst)).
 * Detailed routing takes 2 hours 11 minutes for the tile on 12 threads
   (first pass 12,518 faults) and 91 minutes for the top on 10 (first pass
