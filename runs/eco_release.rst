@@ -153,8 +153,8 @@ The session stage and the routing along a net's own wiring have not
 closed a fault in any run, and the ECO does not converge once it routes
 some twenty kept nets again among the held wires. The tile's own hold of
 +1.8 ps is left to flat timing at the top. The global route's hold
-repair is followed by an incremental route in which the global router
-drops the non-default rule of congested window clock nets (GRT-0273),
-after which hold on scan links read -4.7 ps at the end of that stage
-where the repair had reached +15 ps; that is where a margin for the top
-belongs.
+repair reroutes incrementally, and there the global router dropped the
+non-default rule of eleven congested window clock nets (GRT-0273); at the
+end of that stage hold on scan links read -4.7 ps where the repair had
+reached +15 ps. The dropped rules are the likely cause, not yet
+confirmed, and the global route is where a margin for the top belongs.

@@ -171,9 +171,10 @@ typical-only views, so they are estimates.
   along its own wiring; no run has yet closed a fault that way
   ([runs/eco_release.rst](runs/eco_release.rst)).
 * The tile's global route ends with hold at -4.7 ps on scan links (clean
-  run), though its hold repair reached +15 ps: the incremental global
-  route after the repair drops the non-default rule of congested window
-  clock nets (GRT-0273), and the skew on those links moves. The ECO after
+  run), though its hold repair reached +15 ps. The incremental global
+  route during the repair dropped the non-default rule of eleven congested
+  window clock nets (GRT-0273), the likely reason that the skew on those
+  links moved; that is not yet confirmed. The ECO after
   routing then repairs what remains without margin, which leaves the tile
   +1.8 ps of hold alone. The fix belongs in the global route and
   is not in yet ([runs/eco_release.rst](runs/eco_release.rst)).
