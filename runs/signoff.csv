@@ -28,15 +28,15 @@ sce_tile,bench_idle_start_ns,562.5
 sce_tile,bench_small_frames_cycles_per_job,22.777
 sce_tile,bench_two_tile_end_ns,10194.3
 sce_tile,bench_two_tile_start_ns,352.317
-sce_tile,cell_area_um2,5383.45
+sce_tile,cell_area_um2,5376.7
 sce_tile,core_area_um2,9188.67
 sce_tile,die_area_um2,9641
 sce_tile,excepted_endpoints,0
 sce_tile,exceptions,4
-sce_tile,hold_slack_ns,0.013418
+sce_tile,hold_slack_ns,0.001846
 sce_tile,period_ns,1
-sce_tile,power_mw,2.24879
-sce_tile,setup_slack_ns,0.035124
+sce_tile,power_mw,2.23238
+sce_tile,setup_slack_ns,0.012497
 sce_tile,synth_cells,30781
 sce_tile,timed_endpoints,28588
-sce_tile,wire_length_um,222986
+sce_tile,wire_length_um,223018

@@ -25,10 +25,11 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
-gives SIGNOFF PASS (27 checks) on the tile built by the flow of commit
-55ede64, recorded in [runs/signoff.csv](runs/signoff.csv). Since commit
-0705599 the committed flow builds a different tile, which has not yet been
-through sign-off (see below). The top `sce` is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
+gives SIGNOFF PASS (27 checks) on the tile of the clean run of commit
+f0b38d8 (a checkout of its own, empty build folder, CI environment),
+recorded in [runs/signoff.csv](runs/signoff.csv). Its earlier sign-off,
+on the tile of the flow of commit 55ede64, is no longer rebuilt by the
+committed flow (see below). The top `sce` is not signed off. The RTL is frozen at commit 864a941 (see the plan's RTL
 freeze section). The RTL, reference model and testbench are complete at
 full size and agree bit for bit, and the benches cover every line and
 branch of both levels.
@@ -99,18 +100,21 @@ only, and the run, continued from the same build folder at that commit
 (every stage before the ECO kept its key), routed the ECO with 0 faults.
 `signoff run signoff/sce_tile.toml` on that tile passed 27 of 28 checks,
 routing and DRC among them, with setup +12.5 ps and hold +1.8 ps; only
-the record check failed, because runs/signoff.csv still holds the signed
-tile's setup of +35.1 ps. Commit 3990388 gave the tile's ECO 5 ps of hold margin for flat timing
+the record check failed, because runs/signoff.csv still held the earlier
+tile's setup of +35.1 ps. The same run with `--record`, on the tile of
+commit f0b38d8 (whose ECO gives the same layout), gives SIGNOFF PASS. Commit 3990388 gave the tile's ECO 5 ps of hold margin for flat timing
 at the top, but the routing of the nine hold buffers that it added among
 the held wires did not converge, so commit f0b38d8 sets it back to 0 and leaves the
 tile's +1.8 ps to `make flat-timing`. The clean run goes on from the
-tile's ECO at that commit. Neither level of the committed flow is signed
-off until that run
-finishes and its figures are recorded.
+tile's ECO at that commit; at this commit it is routing the top. The top
+of the committed flow is not signed off until that run finishes and its
+figures are recorded.
 
-Figures below name the run or command that made them. The tile's sign-off
-figures come from `signoff run signoff/sce_tile.toml --record` on the
-layout of the flow of commit 55ede64, and the top's from `signoff run
+Figures below name the run or command that made them. The tile's rows
+that name the clean run of f0b38d8 come from that run's tile; the other
+tile figures, and the top's, are from the earlier layouts until the clean
+run reaches the top: the tile of the flow of commit 55ede64 (`signoff run
+signoff/sce_tile.toml --record`), and the top from `signoff run
 signoff/sce.toml --record` on the layout of the flow of commit fe4e22e,
 built against that tile. The top's stages were run one by one with
 `tclsh flow/lib/stage.tcl` on the committed scripts, in a variant folder
@@ -125,14 +129,14 @@ typical-only views, so they are estimates.
 | coverage, lines and branches | at least 90% | 100% at both levels, one exclusion at the top (99.86% without it) | `signoff run`, both levels |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 25 of 30 (open, pending row starting with 'tool:'), 19 of 20 in control | `signoff run signoff/sce.toml` |
 | mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run signoff/sce_tile.toml` |
-| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 32,796 placed at the end | `signoff run signoff/sce_tile.toml` |
-| tile setup and hold | 0 ps at 1.0 GHz | setup +35.1 ps (slow), hold +13.4 ps, both modes | `signoff run signoff/sce_tile.toml` |
+| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 32,709 placed at the end (28,842 logic cells without buffers and ties, by sign-off's count) | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8; flow's ECO report |
+| tile setup and hold | 0 ps at 1.0 GHz | setup +12.5 ps (slow), hold +1.8 ps, both modes | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8 |
 | tile slew, capacitance | at most 0.32 ns | no pin over (62.2 ps of slew margin on the flow's own extraction) | `signoff run signoff/sce_tile.toml`; ECO stage report |
-| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 2 h 13 min on 12 threads | `signoff run signoff/sce_tile.toml` |
-| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | mean arrival 234.5 ps, skew 48.6 ps; tree 185.4 to 266.8 ps in the slow view; port skew 18.8 ps; clock-pin slew 49.5 ps | `signoff run signoff/sce_tile.toml`, views of the same build |
-| tile utilization | 58% | 58.6% on the signed layout (core sized at 55%) | `make check-utilization CHECK_DB=eco` |
-| tile IR drop | at most 1% | 0.221% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
-| tile power, busy window | | 2.249 mW (clock 1.230 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
+| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 3 h 6 min on 12 threads (slowed by other jobs), ECO route 264 s | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8 |
+| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | port registers' mean arrival 236.3 ps, port skew 18.9 ps; clock-pin slew 38.4 ps (typical). The tree's spread in the slow view was not measured on this tile (185.4 to 266.8 ps on the tile of 55ede64) | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8 |
+| tile utilization | 58% | 58.5% (core sized at 55%) | `make check-utilization CHECK_DB=eco`, clean run of f0b38d8 |
+| tile IR drop | at most 1% | 0.152% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8 |
+| tile power, busy window | | 2.232 mW (clock 1.213 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml --record`, clean run of f0b38d8 |
 | top setup and hold | 0 ps at 1.0 GHz | setup +32.8 ps (slow), hold +7.1 ps (fast), both modes | `signoff run signoff/sce.toml` |
 | top slew, capacitance | at most 0.32 ns | met | `signoff run signoff/sce.toml` |
 | top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers, LVS pass; route stage 91 min on 10 threads (first pass 5,434 faults) | `signoff run signoff/sce.toml` |
