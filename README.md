@@ -106,7 +106,8 @@ commit f0b38d8 (whose ECO gives the same layout), gives SIGNOFF PASS. Commit 399
 at the top, but the routing of the nine hold buffers that it added among
 the held wires did not converge, so commit f0b38d8 sets it back to 0 and leaves the
 tile's +1.8 ps to `make flat-timing`. The clean run goes on from the
-tile's ECO at that commit; at this commit it is routing the top. The top
+tile's ECO at that commit, and had reached the top's detailed route when
+this was written. The top
 of the committed flow is not signed off until that run finishes and its
 figures are recorded.
 
