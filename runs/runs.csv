@@ -77,3 +77,4 @@ clean_tile_eco_route,sce_tile,eco,,,-2.1,,1,,32709,0705599
 clean_tile_eco_no_caps,sce_tile,signoff,12.5,0.0,1.8,0,3,5376.7,32709,c58e89d
 clean_tile_signoff_end_caps,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,71a584f
 clean_tile_eco_hold5,sce_tile,eco,,,,,11,,32716,3990388
+clean_tile_signoff_record,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,f0b38d8

@@ -210,10 +210,14 @@ typical-only views, so they are estimates.
   classes numbered the other way round. Whether the detailed route comes
   out the same from both was not run
   ([runs/repeatability.rst](runs/repeatability.rst)).
-* The signed tile was built by the flow of commit 55ede64 and the signed
-  top by that of fe4e22e. Neither is rebuilt to the bit by the committed
-  flow (commit 0705599 changed the order of the tie cells), so both
-  levels must pass sign-off again on the clean run's layouts.
+* The tile is signed off on the clean run's layout (commit f0b38d8). The
+  top's last full sign-off is still that of the flow of commit fe4e22e,
+  built on the tile of 55ede64, which the committed flow no longer
+  rebuilds (commit 0705599 changed the order of the tie cells), so the
+  top must pass sign-off again on the clean run's layout. The tile's two
+  further power windows (idle and two tiles) were not yet run on the new
+  tile, so the power ratios in the table are still those of the earlier
+  layouts.
 * The hand-off Liberty views now carry check tables over the input's
   transition, measured under the SDC's derates, but no chip-level timer
   has read them and their checks were not compared with flat timing. They
