@@ -7,19 +7,19 @@ sce,bench_idle_start_ns,562.5
 sce,bench_small_frames_cycles_per_job,22.777
 sce,bench_two_tile_end_ns,10194.3
 sce,bench_two_tile_start_ns,352.317
-sce,cell_area_um2,3586.45
+sce,cell_area_um2,3597.89
 sce,core_area_um2,141366
 sce,die_area_um2,142283
 sce,excepted_endpoints,3166
 sce,exceptions,43
-sce,hold_slack_ns,0.007118
+sce,hold_slack_ns,0.010789
 sce,max_delays_ns,1
 sce,period_ns,1
-sce,power_mw,61.939
-sce,setup_slack_ns,0.03277
+sce,power_mw,61.7885
+sce,setup_slack_ns,0.032553
 sce,synth_cells,16182
 sce,timed_endpoints,23426
-sce,wire_length_um,383997
+sce,wire_length_um,371574
 sce_tile,bench_busy_end_ns,20550.3
 sce_tile,bench_busy_start_ns,1290.32
 sce_tile,bench_cycles_per_corner,10.502
