@@ -24,8 +24,9 @@ selftest-handoff: gds-tile
 	grep "is not the file that the sign-off run in tests/cases/handoff/sce_tile read" $(HANDOFF_DIR)/selftest.log
 
 # The hand-off join must stop when its plain measurement of a check is not
-# the model's own value. It reads the flow join's cases, with the clock pin
-# put into each measurement line.
+# the model's own value, keep a clock arc that moves 0.3 ps with the input
+# slew and stop on one that moves 1.0 ps. It reads the flow join's cases,
+# with the clock pin put into each measurement line.
 HANDOFF_VIEW_CASES := tests/cases/view_slew_tables
 HANDOFF_VIEW_TEST := $(HANDOFF_DIR)/selftest_views
 
@@ -48,3 +49,15 @@ selftest-handoff-views:
 	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
 	    --max-transition 80 > $(HANDOFF_VIEW_TEST)/bad.log 2>&1
 	grep "d: setup_rising rise_constraint to clk at slew 80: model 120.000, measured 122.000" $(HANDOFF_VIEW_TEST)/bad.log
+	python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/clock.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_clock_0.lib $(HANDOFF_VIEW_CASES)/model_clock_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80
+	grep -q 'values("50.00000,60.00000")' $(HANDOFF_VIEW_TEST)/clock.lib
+	! python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/clock_bad.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_clock_0.lib $(HANDOFF_VIEW_CASES)/model_clock_80_off.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80 > $(HANDOFF_VIEW_TEST)/clock_bad.log 2>&1
+	grep "cell_rise (cell_rise(template_1) {) of a rising_edge arc changes by 1.000" $(HANDOFF_VIEW_TEST)/clock_bad.log

@@ -38,6 +38,11 @@ def main():
     parser.add_argument('--plain-checks', nargs='+', required=True)
     parser.add_argument('--derated-checks', nargs='+', required=True)
     parser.add_argument('--tolerance', type=float, default=0.05)
+    # The timer takes the worst slew over a gate's inputs at its output, so a
+    # data input's transition can reach a clock-launched path through a gate
+    # that it shares with it: the top's scan_out[6] moves 0.30 ps in shift at
+    # the slow corner between input slews of 0 and 320 ps
+    parser.add_argument('--clock-tolerance', type=float, default=0.5)
     parser.add_argument('--max-transition', type=float, required=True)
     args = parser.parse_args()
     if len(args.slews) < 2 or sorted(args.slews) != args.slews or len(set(args.slews)) != len(args.slews):
@@ -151,10 +156,10 @@ def main():
             converted['delay'] += 1
             continue
 
-        # A clock's arcs do not depend on a data input's slew, but the delay
-        # calculation leaves them a few thousandths of a ps apart
+        # A clock's arcs do not depend on a data input's slew but through the
+        # slew merge above; the first slew's values are kept
         spread = max(max(column) - min(column) for column in zip(*(numbers(row) for row in rows)))
-        if spread > args.tolerance:
+        if spread > args.clock_tolerance:
             fail(f'line {number + 1}: {group} ({header}) of a {timing_type} arc changes by {spread:.3f} '
                  'with the input slew and has no table form here')
         out.append(line)
