@@ -55,7 +55,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cluster_size 24
 set cluster_diameter 40
-set cts_options {}
+# No non-default rule on the tile's clock nets: with the tree builder's
+# rule, window clock nets detoured round the congested window region at
+# global route (one net 94 guides against 58), which the tree's estimate
+# never saw, and the stage ended at -4.7 ps of hold; without it +14.2 ps
+set cts_options {-apply_ndr none}
 # Synthesis maps the clock gates to the kit's weakest gate (ICGx1, RVT).
 # Behind it each window slot's subtree spans most of the tile, and the
 # arrivals at global route spread over 152 ps. An LVT ICGx2 halves that.

@@ -1,0 +1,85 @@
+==========================================
+Tile hold after global route: clock NDRs
+==========================================
+
+The tile's global route stage of the clean run (flow of commit 0705599,
+the tree and global route that the signed tile of commit f0b38d8 keeps)
+ended with hold at -4.7 ps at the fast corner, on scan links between
+window registers, though its hold repair had reported +15.0 ps. The ECO
+after routing found -2.1 ps on the extracted layout and repaired it to
++1.8 ps, with no margin for flat timing at the top.
+
+What the tools said
+===================
+
+The tree builder gives every clock net a non-default rule (its default,
+wider spacing on half the levels). In the global route stage the router
+ran 58 extra congestion iterations and dropped the rule of 14 window clock
+nets to relieve congestion, each with a warning such as::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_window\/_4741_
+
+one of them in the first route (7 min 44 s), eleven during the hold
+repair's incremental reroutes and two during the slew repair after it.
+The whole stage took 52 minutes on 6 threads, beside other jobs.
+
+The worst hold path, read again from the saved database in a session of
+its own with both corners (as the stage loads them) and with the fast
+corner alone, gives -4.7 ps both ways, so the figure is not an artifact
+of the session::
+
+    clkbuf_3_6__f_u_window/_4743_/Y  22.5 ps  launch, slot_edges[1704]
+    clkbuf_3_6__f_u_window/_4756_/Y  51.0 ps  capture, slot_edges[809]
+    launch clock 139.8 ps, capture clock 182.4 ps, slack -4.7 ps
+
+The capture side's 51.0 ps is mostly the wire of
+``clknet_0_u_window/_4756_``, from a window gate's first buffer to its
+cluster buffers. That net kept its rule. Its global route has 94 guides
+against 58 for the same net without the rule (M4 about 92 um against 72,
+M5 43 against 32, and 11 um each on M2 and M3 against 5), and 31.6 fF
+against 27.6 fF: with the wider spacing the router took it round the
+congested window region. The dropped rules are the same congestion seen
+from the other side. The tree builder balances on its placement estimate,
+which knows nothing of the detour, and the hold repair then meets skews
+that later reroutes change again.
+
+Change
+======
+
+The tile's tree is built without non-default rules
+(``-apply_ndr none``); nothing else changes. The top keeps its own rule on
+the trunk, which is assigned by name and not by the tree builder.
+
+Same placement and scan stitch as the clean run, tree and global route
+run again at 4 threads (the clean run's ran at 6, beside other jobs; the
+tree and global route gave the same figures at 3 and 4 threads in an
+earlier run):
+
+=========================  ==============  ==============
+figure at global route     with the rule   without it
+=========================  ==============  ==============
+setup (slow)               +4.3 ps         +4.2 ps
+hold (fast)                -4.7 ps         +14.2 ps
+path above, capture clock  182.4 ps        156.3 ps
+path above, slack          -4.7 ps         +16.2 ps
+hold buffers               100             100
+GRT-0273 warnings          14              0
+extra congestion passes    58              4
+first global route         7 min 44 s      37 s
+stage                      52 min          3 min 32 s
+overflow                   0               0
+cells                      32,707          32,692
+=========================  ==============  ==============
+
+The launch clock of the path above is 133.9 ps without the rule against
+139.8 ps with it. The tree's report at the end of the tree stage is the
+same in both (it is made on the placement estimate).
+
+Not yet run
+===========
+
+The tile without clock rules has not been routed, so its detailed route,
+the clock's slew, the clock power and the hold at the top are not known.
+The signed tile and the top built on it keep the rule. Clock nets without
+the wider spacing carry more coupling capacitance, which the sign-off
+timing sees through its extraction but not as crosstalk.
