@@ -15,47 +15,49 @@ two tiles  two_tile          352 to 10,194 ns, tiles 0 and 1 busy
 =========  ================  ============================================
 
 The runs are build/signoff/sce_tile and build/signoff/sce (the full
-sign-off runs), and sce_tile_idle, sce_tile_two_tile, sce_idle and
-sce_two_tile beside them, made with ``-D activity=... -D window=...``.
-The tile is the signed layout of the flow of commit 55ede64, and the top
-the routed layout of the flow of commit bb4d087 (its DRC fails on the
-trunk's wires, see runs/top_clock.rst). ``make check-power``
-reads all six:
+sign-off runs; the top's is its recorded run), and sce_tile_idle,
+sce_tile_two_tile, sce_idle and sce_two_tile beside them, made with
+``-D activity=... -D window=...``. All six are on the layouts of release
+1.0, the clean run of the flow of commit f0b38d8 (runs/clean_run.rst).
+``make check-power`` reads all six:
 
 =========  ==============  ========  ================  ===================
 state      top own cells   one tile  engine std cells  SRAMs (estimate)
 =========  ==============  ========  ================  ===================
-full load  3.657 mW        2.249 mW  21.647 mW         40.118 mW
-idle       2.390 mW        0.021 mW  2.560 mW          38.772 mW
-two tiles  2.529 mW        0.605 mW  7.367 mW          38.937 mW
+full load  3.809 mW        2.232 mW  21.668 mW         40.124 mW
+idle       2.479 mW        0.021 mW  2.649 mW          38.776 mW
+two tiles  2.625 mW        0.599 mW  7.419 mW          38.942 mW
 =========  ==============  ========  ================  ===================
 
 ::
 
-    idle standard-cell power 11.82% of full load, at most 15.0%
-    two_tile standard-cell power 34.03% of full load, at most 40.0%
+    idle standard-cell power 12.23% of full load, at most 15.0%
+    two_tile standard-cell power 34.24% of full load, at most 40.0%
+    root clock gates closed in idle 8 of 8, switching at full load 8 of 8
     POWER PASS
 
 The two-tile figure counts all eight tiles at the power of the busy tile's
 run, which is an upper bound; with tiles 2 to 7 at the idle tile's power
-it would be 3.865 mW. When idle, the tiles' root gates are closed and a
+it would be 3.951 mW. When idle, the tiles' root gates are closed and a
 tile draws only its leakage (0.021 mW), so the idle power is almost all in
-the top's own cells (2.390 of 2.560 mW): its trees and the trunk up to the
-eight root gates keep running. How that 2.390 mW splits between clock and
-leakage was not broken out in this run. At full load the tile leaks
-0.018 mW, 0.004 mW of it in RVT and 0.014 mW in LVT cells, with no SLVT
-cell, and the top's own RVT and LVT cells 0.010 mW (runs of 55ede64 and bb4d087). The script lists
-another 0.773 mW of leakage at the top outside the three cell flavours,
-which was not traced to its instances.
+the top's own cells (2.479 of 2.649 mW): its trees and the trunk up to the
+eight root gates keep running. How that 2.479 mW splits between clock and
+leakage was not broken out in the idle run; the busy run gives the top
+2.148 mW of clock power and 0.784 mW of leakage, of which 0.773 mW lies
+outside the three cell flavours (below). At full load
+the tile leaks 0.018 mW, 0.004 mW of it in RVT and 0.014 mW in LVT cells,
+with no SLVT cell, and the top's own RVT and LVT cells 0.011 mW. The
+script lists another 0.773 mW of leakage at the top outside the three cell
+flavours, which was not traced to its instances.
 
 ``make check-power`` also requires every tile's root clock gate
 (``g_tile_gate[K].u_gate.u_clock_gate.u_icg``) to be closed in the idle
 run, which shows as no switching power on the gate, and to switch at full
 load. In the top runs sce_idle and sce, all eight gates have exactly 0 W of
-switching power when idle and 2.2 to 3.1 uW each at full load. In the
-two-tile run the gates of tiles 2 to 7 switch at about 0.10 uW each, against
-1.19 uW for the busy tiles 0 and 1, so those gates open for a few
-cycles of the window. Which beats open them was not traced.
+switching power when idle and 2.45 to 3.35 uW each at full load. In the
+two-tile run the gates of tiles 2 to 7 have 0.109 uW of switching power
+each, against 1.30 uW for the busy tiles 0 and 1, so those gates open for
+a few cycles of the window. Which beats open them was not traced.
 
 The SRAM column is the specification's allowance per macro plus what the
 fakeram views give, which does not follow activity, and it stays out of

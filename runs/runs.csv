@@ -78,3 +78,6 @@ clean_tile_eco_no_caps,sce_tile,signoff,12.5,0.0,1.8,0,3,5376.7,32709,c58e89d
 clean_tile_signoff_end_caps,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,71a584f
 clean_tile_eco_hold5,sce_tile,eco,,,,,11,,32716,3990388
 clean_tile_signoff_record,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,f0b38d8
+clean_top_signoff_record,sce,signoff,32.6,0.0,10.8,0,0,3597.9,23047,16b16a7
+clean_flat_timing,sce,flat,12.4,0.0,1.8,,,,,16b16a7
+tile_grt_no_clock_ndr,sce_tile,groute,4.2,0.0,14.2,0,,5374.1,32692,6f0e90f
