@@ -3,7 +3,7 @@ SCE integration notes
 ========================
 
 The shape-correction engine ``sce`` is one hardened block with 168 signal
-pins, 621.432 by 228.960 um in the layout of commit 005a29d, and the
+pins, 621.432 by 228.960 um, and the
 data-path chip places four of them, one per data channel. Inside it, eight
 ``sce_tile`` partitions stand in two rows around a spine that holds the six
 SRAMs, the feeders and the collector. The chip sees only the top: two
@@ -12,10 +12,11 @@ resets, the scan ports and the supply straps on M9. What the ports do is
 specified in the interface document, and the formats and arithmetic are in
 the plan.
 
-Nothing is signed off yet. Every figure below names the run that made it.
-The sign-off figures come from the routed layouts of commit 005a29d, which
-predate the top's hand-built clock trunk and the tile's ECO after routing,
-so they will change when both levels are built again.
+These notes go with release 1.0 (commit 2d0451d, whose flow is that of
+commit f0b38d8). Every figure below comes from the clean run of that flow
+(runs/clean_run.rst) unless it names another run. ``sce_tile`` is signed
+off (SIGNOFF PASS); ``sce`` is not, for its mutant draw alone (see Open
+items).
 
 Ports and budgets
 =================
@@ -84,38 +85,32 @@ registers against it.
 The specification allows at most 595 ps of insertion from the ``core_clk``
 pin to any tile flop at the slow corner with the 5% late derate, and 100 ps
 of skew among the tiles' flops. The plan shares the skew as 40 ps between
-tile pins and 60 ps inside a tile. On the routed top of commit bb4d087,
-``make flat-timing`` gives 498.0 to 510.5 ps of insertion to the tiles'
-flops and 65.2 ps of skew across them at the slow corner, with the
-derate (runs/top_clock.rst). The trunk reaches the tile pins at 211.2 to
-223.6 ps, and the tile's own tree takes 185.4 to 266.8 ps in the slow
-view of the signed tile (commit 55ede64), which has 48.6 ps of skew at
-its sign-off. That layout fails DRC on the trunk's wires, and the layout
-with the corrected trunk rule has not been timed yet.
+tile pins and 60 ps inside a tile. ``make flat-timing`` gives 508.0 to
+526.2 ps of insertion to the tiles' flops and 83.4 ps of skew across all
+of them at the slow corner, with the derate, and 65.1 ps inside each
+tile. The tile's hand-off view at the slow corner gives its own tree as
+177.4 to 250.2 ps for the rising edge, without derate.
 
-The hand-off views of the layout of commit 005a29d, written by
-``scripts/handoff.tcl`` on its sign-off SPEF, give these insertions at the
-slow corner (rising edge, no derate). The earliest ``core_clk`` registers
-are the tile gates' enable flops.
+The hand-off views at the slow corner give these clock tree paths
+(rising edge, no derate, for a 0 ps edge at the clock pin), beside the
+mean arrival at the port registers that the sign-off runs find:
 
-======================================  ==============  ==============
-clock tree                              earliest        latest
-======================================  ==============  ==============
-``core_clk`` to the top's registers     82 ps           584 ps
-``fabric_clk`` to the top's registers   184 ps          344 ps
-tile ``core_clk`` pin to its flops      196 ps          308 ps
-======================================  ==============  ==============
+=====================================  ==========  ==========  ===============
+clock tree                             view min    view max    sign-off mean
+=====================================  ==========  ==========  ===============
+``core_clk`` to the top's registers    348.2 ps    229.1 ps    400.4 ps
+``fabric_clk`` to the top's registers  305.2 ps    405.1 ps    371.8 ps
+tile ``core_clk`` pin to its flops     177.4 ps    250.2 ps    236.3 ps
+=====================================  ==========  ==========  ===============
 
-The flow's tile views of that layout carried no wire parasitics, because
-the session that wrote them extracted but never handed the result to the
-timer, and gave the tile's tree as 146 to 224 ps. The views are now
-written on the tile's extraction, and those of the signed tile give 196.4
-to 307.5 ps at the slow corner, as flat timing does. On the routed
-layout of commit 005a29d, which still had the older tree, ``make
-flat-timing`` measured 564 to 771 ps of insertion and 312 ps of skew across
-the eight tiles. For ``fabric_clk`` the sign-off of the top
-(build/signoff/sce) found the port registers spread 130 ps about their
-mean, against 100 ps.
+In the top's view the minimum clock tree path of ``core_clk`` is larger
+than its maximum, which cannot both hold. The cause was not found, so
+those two figures should not be used until it is; flat timing's insertion
+above and the sign-off's mean stand instead.
+
+The top's sign-off finds its ``fabric_clk`` port registers within 64.2 ps
+of their mean arrival (371.8 ps) at the slow corner, against 100 ps, and
+the clock pins' slew at most 33.7 ps at the typical corner.
 
 Resets
 ======
@@ -160,12 +155,11 @@ port                    dir  clock       use
 ======================  ===  ==========  ==============================================
 
 The tile chains hold 1,763 or 1,764 flops, and the top's chains 4 to 6 hold
-1,452 or 1,453 and chain 7 holds 639 (``scan_chains.txt`` from each level's
-latest clock tree stage). A full load therefore takes 1,764 shift cycles.
-The outputs are low whenever ``scan_en`` is low. ``make scan-shift
-scan-shift-cases`` shifted every chain of both routed levels of commit
-005a29d, and flagged tile 3 alone on ``scan_mismatch[3]`` with its chain
-broken.
+1,457 or 1,458 and chain 7 holds 639 (``scan_chains.txt`` from each level's
+clock tree stage). A full load therefore takes 1,764 shift cycles.
+The outputs are low whenever ``scan_en`` is low. ``make scan-shift``
+shifted every chain of both routed levels through the vote, and flagged
+tile 3 alone on ``scan_mismatch[3]`` with its chain broken.
 
 Power
 =====
@@ -186,9 +180,9 @@ gives:
 ===========  ========  =========  ========
 level        drop      drop       share
 ===========  ========  =========  ========
-sce_tile     0.221%    1.548 mV   1.0%
-sce          1.025%    7.175 mV   2.0%
-together     1.246%               3.0%
+sce_tile     0.152%    1.067 mV   1.0%
+sce          1.025%    7.176 mV   2.0%
+together     1.178%               3.0%
 ===========  ========  =========  ========
 
 The top's drop counts each SRAM at the specification's 5 mW (256x64) or
@@ -198,23 +192,23 @@ The power in each state comes from ``make check-power`` on six power runs:
 the full sign-off runs build/signoff/sce and build/signoff/sce_tile on the
 workload's busy window, and the runs sce_idle, sce_two_tile, sce_tile_idle
 and sce_tile_two_tile beside them, on the idle and two-tile windows
-(``-D activity=... -D window=...``), on the signed tile of commit 55ede64
-and the routed top of the flow of commit bb4d087 (runs/power.rst). The SRAM column is the specification's allowance per macro, which
-does not follow activity, so it is an estimate.
+(``-D activity=... -D window=...``), all on the layouts of release 1.0
+(runs/power.rst). The SRAM column is the specification's allowance per
+macro, which does not follow activity, so it is an estimate.
 
 ===========  ==============  ==========  ==================  ===================
 state        top own cells   one tile    engine std cells    SRAMs (estimate)
 ===========  ==============  ==========  ==================  ===================
-full load    3.657 mW        2.249 mW    21.647 mW           40.118 mW
-idle         2.390 mW        0.021 mW    2.560 mW            38.772 mW
-two tiles    2.529 mW        0.605 mW    7.367 mW            38.937 mW
+full load    3.809 mW        2.232 mW    21.668 mW           40.124 mW
+idle         2.479 mW        0.021 mW    2.649 mW            38.776 mW
+two tiles    2.625 mW        0.599 mW    7.419 mW            38.942 mW
 ===========  ==============  ==========  ==================  ===================
 
-The engine's standard cells therefore draw 11.82% of full load when idle
-and 34.03% with two tiles busy, against 15% and 40%. The two-tile figure
+The engine's standard cells therefore draw 12.23% of full load when idle
+and 34.24% with two tiles busy, against 15% and 40%. The two-tile figure
 counts all eight tiles at the busy tile's power. With tiles 2 to 7 at the
-idle tile's power it would be 3.865 mW. The sign-off of the top gives
-61.8 mW in all at full load, 58.1 mW of it in the tiles and SRAMs. In the
+idle tile's power it would be 3.951 mW. The sign-off of the top gives
+61.79 mW in all at full load, 57.98 mW of it in the tiles and SRAMs. In the
 idle run every tile's root clock gate carries no switching power, so the
 eight gates are closed.
 
@@ -227,8 +221,8 @@ Their Liberty views exist only at the typical corner and give a 218 ps read.
 Because the kit's cells are about 1.45 times slower at SS, the SRAM paths
 are designed for a 330 ps read, and read data is registered beside each
 macro. Sign-off times their arcs with a 10% derate. With the read at 330 ps,
-``make flat-timing`` left +520.6 ps of setup slack on the SRAM read paths of
-the layout of commit bb4d087. Every SRAM timing and power figure rests on
+``make flat-timing`` leaves +538.7 ps of setup slack on the SRAM read
+paths, and +628.9 ps with the view's own read. Every SRAM timing and power figure rests on
 these views and is an estimate.
 
 Hand-off views
@@ -289,17 +283,23 @@ registers.
 Open items
 ==========
 
-The tile of the flow of commit 55ede64 is signed off (SIGNOFF PASS); its
-views carry its extracted parasitics and give each input's setup and hold
-as a table over the input's transition, measured under the tile's derates,
-with a 160 ps max_transition on each input. The top is not signed off. Its
-last full sign-off (flow of commit fe4e22e, on the signed tile) gives
-SIGNOFF OPEN: 28 checks pass, DRC among them, with setup +32.8 ps and hold
-+7.1 ps at every corner and mode, and only the mutant draw open. Flat timing
-of that top passes in all four sessions (``make flat-timing``).
-Open, with the run of each figure:
+``sce_tile`` is signed off (SIGNOFF PASS, 28 checks, and so is its release
+run). ``sce`` is not: its sign-off gives SIGNOFF OPEN, with 28 checks
+passed, DRC, LVS, timing and IR among them, setup +32.6 ps and hold
++10.8 ps at every corner and mode, and only the mutant draw open.
+Flat timing passes in all four sessions (``make flat-timing``). Open, with
+the run of each figure:
 
-* The hand-off views' check tables were written from the signed tile and
-  the top of commit fe4e22e. No chip-level timer has read them, and they
-  were not compared with flat timing.
 * The top's mutant draw catches 25 of 30, against 26 (signoff/pending).
+  The five survivors change no port by our reading; two of them only hold
+  a tile's root clock gate open, which the idle power run would show.
+* The tile's own hold is +1.8 ps at the fast corner, and flat timing
+  finds the same inside the tiles: little room for any derate that the
+  chip's analysis adds beyond the specification's. The cause is found and
+  a change to the tile's clock tree is committed after this release, not
+  yet built (runs/tile_clock_ndr.rst).
+* The hand-off views' check tables have not been read by a chip-level
+  timer and were not compared with flat timing.
+* The top's slow view gives ``core_clk`` a minimum clock tree path of
+  348.2 ps against a maximum of 229.1 ps (see Clocks); not explained.
+* The SRAM timing and power are estimates, from typical-only views.

@@ -46,7 +46,7 @@ that later reroutes change again.
 Change
 ======
 
-The tile's tree is built without non-default rules
+Commit 6f0e90f builds the tile's tree without non-default rules
 (``-apply_ndr none``); nothing else changes. The top keeps its own rule on
 the trunk, which is assigned by name and not by the tree builder.
 
