@@ -81,3 +81,4 @@ clean_tile_signoff_record,sce_tile,signoff,12.5,0.0,1.8,0,0,5376.7,32709,f0b38d8
 clean_top_signoff_record,sce,signoff,32.6,0.0,10.8,0,0,3597.9,23047,16b16a7
 clean_flat_timing,sce,flat,12.4,0.0,1.8,,,,,16b16a7
 tile_grt_no_clock_ndr,sce_tile,groute,4.2,0.0,14.2,0,,5374.1,32692,6f0e90f
+tile_signoff_no_clock_ndr,sce_tile,signoff,8.7,0.0,11.7,0,0,5374.1,32692,6f0e90f

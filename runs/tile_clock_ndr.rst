@@ -75,11 +75,61 @@ The launch clock of the path above is 133.9 ps without the rule against
 139.8 ps with it. The tree's report at the end of the tree stage is the
 same in both (it is made on the placement estimate).
 
+Routed
+======
+
+The tile of commit 6f0e90f was then taken through detailed route, ECO and
+views from that global route, by ``make gds-tile tile-views`` at the
+stages' own thread counts (route 12), beside the top's hand-off views and
+a CI run:
+
+===========================  ====================  ====================
+figure                       with the rule         without it
+                             (release 1.0)
+===========================  ====================  ====================
+detailed route               3 h 6 min             24 min
+first pass                   13,080 faults, 42 min 10,368 faults, 8.5 min
+passes to 0 faults           9                     7
+router CPU time              25 h 54 min           2 h 26 min
+router peak memory           15.6 GB               7.3 GB
+ECO, own extraction          hold -2.1 ps, two     hold +11.7 ps, setup
+                             hold buffers          +8.7 ps, nothing to
+                                                   repair
+wire length                  223,018 um            219,538 um
+===========================  ====================  ====================
+
+The route of release 1.0 also ran beside other jobs, and an earlier tile
+with the rule took 2 h 11 min on 12 threads alone; the router's CPU time,
+which other jobs do not inflate, fell tenfold. Why the rule costs the
+router that much was not traced.
+
+``signoff run signoff/sce_tile.toml`` on that tile, into a folder of its
+own, gives SIGNOFF PASS with 28 checks:
+
+======================  ====================  ====================
+sign-off figure         with the rule         without it
+                        (release 1.0)
+======================  ====================  ====================
+setup, slow             +12.5 ps              +8.7 ps
+hold, fast              +1.8 ps               +11.7 ps
+power, busy window      2.232 mW              2.228 mW
+clock power             1.213 mW              1.214 mW
+clock-pin slew          38.4 ps               37.9 ps
+port skew, slow         18.9 ps               21.3 ps
+IR drop                 0.152%                0.151%
+router faults, DRC      0, 0                  0, 0
+======================  ====================  ====================
+
+Its record check passed against runs/signoff.csv, which holds release
+1.0's tile. The setup slack fell by 3.8 ps; the worst path is the same
+decision-to-clipper cone as before (from
+``u_decision/clip_entry[5]`` into ``u_clipper/overlap_y_c1``).
+
 Not yet run
 ===========
 
-The tile without clock rules has not been routed, so its detailed route,
-the clock's slew, the clock power and the hold at the top are not known.
-The signed tile and the top built on it keep the rule. Clock nets without
-the wider spacing carry more coupling capacitance, which the sign-off
-timing sees through its extraction but not as crosstalk.
+The top has not been built on the tile without the rule, so the hold at
+the top and flat timing are not known for it, and release 1.0 keeps the
+tile with the rule. Clock nets without the wider spacing carry more
+coupling capacitance, which the sign-off timing sees through its
+extraction but not as crosstalk.

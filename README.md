@@ -61,9 +61,12 @@ their typical-only views, so those figures are estimates.
 
 After release 1.0, commit 6f0e90f builds the tile's clock tree without
 the tree builder's non-default rule
-([runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst)). Neither level has
-been built with it, so the committed flow no longer rebuilds the layouts
-of release 1.0, and every figure below is the release's.
+([runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst)). The tile so built
+routed in 24 minutes on 12 threads (3 h 6 min with the rule), and its ECO
+found hold at +11.7 ps and setup at +8.7 ps on its own extraction, with
+nothing to repair. `signoff run signoff/sce_tile.toml` on it gives SIGNOFF PASS (28 checks): setup +8.7 ps, hold +11.7 ps, 2.228 mW with 1.214 mW of clock power (1.213 with the rule). The top has not been built on it, so the
+committed flow no longer rebuilds the layouts of release 1.0, and every
+figure below is the release's.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -118,22 +121,25 @@ of release 1.0, and every figure below is the release's.
   clock nets round the congested window region at global route, which
   the tree builder's estimate never saw, and the global route stage ends
   at -4.7 ps. Built without the rule, the same tile ends its global route
-  at +14.2 ps, in 3.5 minutes against 52. Commit 6f0e90f, after release 1.0, builds
-  the tile without the rule. That tile has not been routed yet, so release
-  1.0 keeps the rule and its +1.8 ps, which flat timing also finds inside
-  the tiles.
+  at +14.2 ps, in 3.5 minutes against 52. Commit 6f0e90f, after release
+  1.0, builds the tile without the rule, and that tile's ECO finds
+  +11.7 ps of hold on its own extraction. The top has not been built on
+  it, so release 1.0 keeps the rule and its +1.8 ps, which flat timing
+  also finds inside the tiles.
 * The ECO stage's routing of changed nets among held wires is not proven
   on a large change: with 5 ps of hold margin (nine buffers, 21 kept nets
   routed again) it did not converge. A fault against a held net releases
   that net into a new session, routed along its own wiring; no run has yet
   closed a fault that way ([runs/eco_release.rst](runs/eco_release.rst)).
-* Detailed routing takes 3 h 6 min for the tile on 12 threads (first
-  pass 13,080 faults, beside other jobs) and 100 minutes for the top on
-  10 (first pass 5,333), against the aim of about an hour a level. The
-  faults gather at five- and six-input AND-OR cells, scan flops and
-  regions of 69% to 77% cell area; neither the supply grid's shapes nor
-  the M5 ceiling sets the pass time
-  ([runs/route_runtime.rst](runs/route_runtime.rst)). No fix is in yet.
+* Detailed routing of release 1.0 takes 3 h 6 min for the tile on 12
+  threads (first pass 13,080 faults, beside other jobs) and 100 minutes
+  for the top on 10 (first pass 5,333), against the aim of about an hour
+  a level. Without the clock rule (commit 6f0e90f) the tile routes in
+  24 minutes, its router's CPU time ten times smaller
+  ([runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst)); the top's own
+  tree keeps the tree builder's rule and has not been tried without it.
+  The earlier probes of the tile's pass time are in
+  [runs/route_runtime.rst](runs/route_runtime.rst).
 * No single uninterrupted `make signoff` from an empty build folder was
   run at the release commit; the clean run moved across commits with
   content-keyed stages ([runs/clean_run.rst](runs/clean_run.rst)). The
