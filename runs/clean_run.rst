@@ -94,5 +94,5 @@ the worst slew over a gate's inputs at its output, so an input's
 transition reaches a clock-launched path through a gate the two share.
 Commit 2d0451d allows 0.5 ps on clock arcs, with a self-test case on
 each side of it, and the top's views were written again at that commit.
-When this was written the top's functional views at all three corners
-were done and its shift views were being written.
+The second attempt wrote all 22 files of the top, as the tile's, in
+73 minutes on 2 threads.

@@ -150,9 +150,9 @@ figure below is the release's.
 * `make handoff` was not run as such: its prerequisites run both
   sign-offs again. The views of release 1.0 were written by
   `scripts/handoff.tcl` for each level from the clean run's sign-off
-  runs: all of the tile's, and the top's functional views; the top's
-  shift views were still being written when this was written (its first
-  attempt had stopped on them, see [runs/clean_run.rst](runs/clean_run.rst)). No chip-level timer has read them, and their checks were not
+  runs (the top's at commit 2d0451d, after its first attempt had stopped
+  on a clock arc, see [runs/clean_run.rst](runs/clean_run.rst)); each
+  level has its 22 files. No chip-level timer has read them, and their checks were not
   compared with flat timing. The top's slow view gives `core_clk` a
   minimum clock tree path of 348.2 ps against a maximum of 229.1 ps,
   which was not explained ([doc/integration.rst](doc/integration.rst),
@@ -238,8 +238,7 @@ the database, GDS and SDC are exactly the files that the sign-off run read
 (`make selftest-handoff` shows it refusing a run of another layout). The
 integration notes are in [doc/integration.rst](doc/integration.rst).
 The views of release 1.0 were written by `tclsh scripts/handoff.tcl` for
-each level in the clean run, on its sign-off runs (the top's shift views
-were still being written when this was written); `make handoff` itself
+each level in the clean run, on its sign-off runs; `make handoff` itself
 was not run there, since its prerequisites run both sign-offs again
 ([runs/clean_run.rst](runs/clean_run.rst)).
 
