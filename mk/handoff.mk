@@ -61,3 +61,28 @@ selftest-handoff-views:
 	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
 	    --max-transition 80 > $(HANDOFF_VIEW_TEST)/clock_bad.log 2>&1
 	grep "cell_rise (cell_rise(template_1) {) of a rising_edge arc changes by 1.000" $(HANDOFF_VIEW_TEST)/clock_bad.log
+	# Clock tree paths: the join writes the whole latency of the report in
+	# place of the model's network part (200 + 150 inside = 350 ps), stops
+	# where the report's network part is not the model's (201 against 200),
+	# and stops on a model with clock tree paths and no report
+	python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/tree.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_tree_0.lib $(HANDOFF_VIEW_CASES)/model_tree_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80 --clock-latency $(HANDOFF_VIEW_CASES)/latency_tree.txt
+	grep -q 'values("350.00000")' $(HANDOFF_VIEW_TEST)/tree.lib
+	grep -q 'values("370.00000")' $(HANDOFF_VIEW_TEST)/tree.lib
+	grep -q 'values("300.00000")' $(HANDOFF_VIEW_TEST)/tree.lib
+	! grep -q 'values("200.00000")' $(HANDOFF_VIEW_TEST)/tree.lib
+	! python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/tree_bad.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_tree_0.lib $(HANDOFF_VIEW_CASES)/model_tree_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80 --clock-latency $(HANDOFF_VIEW_CASES)/latency_tree_off.txt > $(HANDOFF_VIEW_TEST)/tree_bad.log 2>&1
+	grep "clk: max_clock_tree_path rise to rise: model 200.000, network latency in the report 201.000" $(HANDOFF_VIEW_TEST)/tree_bad.log
+	! python3 scripts/handoff_slew_tables.py --out $(HANDOFF_VIEW_TEST)/tree_none.lib --slews 0 80 \
+	    --models $(HANDOFF_VIEW_CASES)/model_tree_0.lib $(HANDOFF_VIEW_CASES)/model_tree_80.lib \
+	    --plain-checks $(HANDOFF_VIEW_TEST)/plain_0.tsv $(HANDOFF_VIEW_TEST)/plain_80.tsv \
+	    --derated-checks $(HANDOFF_VIEW_TEST)/derated_0.tsv $(HANDOFF_VIEW_TEST)/derated_80.tsv \
+	    --max-transition 80 > $(HANDOFF_VIEW_TEST)/tree_none.log 2>&1
+	grep "clk: min_clock_tree_path rise to rise has no clock latency report here" $(HANDOFF_VIEW_TEST)/tree_none.log

@@ -30,6 +30,76 @@ def read_checks(path):
     return checks
 
 
+# write_timing_model picks the sinks of a clock's min and max clock tree
+# paths by their whole latency, the internal clock tree path of a hardened
+# block's view included, but writes only the network part up to the sink's
+# pin. At the top that gave core_clk a max of 229.1 ps at the slow corner
+# (the network to u_tile_4/core_clk, without its 250.2 ps inside) below the
+# min of 348.2 ps (the network to an SRAM's clock pin). report_clock_latency
+# -include_internal_latency, run in the same session at the first slew and
+# without derates, as the model is written, gives each sink's network part
+# and whole latency: the network part must equal the model's value, and the
+# whole latency replaces it.
+EDGES = {('positive_unate', 'cell_rise'): ('rise', 'rise'),
+         ('positive_unate', 'cell_fall'): ('fall', 'fall'),
+         ('negative_unate', 'cell_rise'): ('fall', 'rise'),
+         ('negative_unate', 'cell_fall'): ('rise', 'fall')}
+TREE_ARCS = {'min_clock_tree_path': 0, 'max_clock_tree_path': 1}
+
+
+def read_latency(path):
+    """report_clock_latency -include_internal_latency: (clock, from, to) -> [(network, whole)] for min, max."""
+    latency = {}
+    clock = edges = None
+    network = []
+    state = 'clock'
+    for number, line in enumerate(open(path), 1):
+        stripped = line.strip()
+        where = f'{path}:{number}'
+        match = re.fullmatch(r'Clock (\S+)', stripped)
+        if match:
+            clock, edges, state = match.group(1), None, 'edges'
+            continue
+        if not stripped:
+            continue
+        match = re.fullmatch(r'(rise|fall) -> (rise|fall)', stripped)
+        if match and clock is not None:
+            edges, network, state = (clock, match.group(1), match.group(2)), [], 'header'
+            continue
+        if edges is None:
+            fail(f'{where}: unread line outside a clock\'s edges: {stripped}')
+        fields = stripped.split()
+        try:
+            if state == 'header' and fields == ['min', 'max']:
+                state = 'source'
+            elif state == 'source' and fields[2:] == ['source', 'latency'] and len(fields) == 4:
+                state = 'network'
+            elif state == 'network' and fields[1:3] == ['network', 'latency'] and len(fields) == 4:
+                network.append(float(fields[0]))
+            elif state == 'network' and fields[2:] == ['internal', 'clock', 'latency'] and len(fields) == 5:
+                pass
+            elif state == 'network' and set(stripped) == {'-'}:
+                state = 'latency'
+            elif state == 'latency' and fields[2:] == ['latency'] and len(fields) == 3:
+                if len(network) != 2:
+                    fail(f'{where}: {len(network)} network latencies for {edges}, not a min and a max')
+                if edges in latency:
+                    fail(f'{where}: {edges} given twice')
+                latency[edges] = [(network[0], float(fields[0])), (network[1], float(fields[1]))]
+                state = 'skew'
+            elif state == 'skew' and fields[1:] == ['skew'] and len(fields) == 2:
+                edges, state = None, 'edges'
+            else:
+                fail(f'{where}: unread line in the {state} part of {edges}: {stripped}')
+        except ValueError:
+            fail(f'{where}: unread value in {stripped}')
+    if state not in ('edges', 'clock'):
+        fail(f'{path}: ends inside the {state} part of {edges}')
+    if not latency:
+        fail(f'{path}: no clock latency read')
+    return latency
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', required=True)
@@ -44,6 +114,7 @@ def main():
     # the slow corner between input slews of 0 and 320 ps
     parser.add_argument('--clock-tolerance', type=float, default=0.5)
     parser.add_argument('--max-transition', type=float, required=True)
+    parser.add_argument('--clock-latency', help='report_clock_latency -include_internal_latency of the session')
     args = parser.parse_args()
     if len(args.slews) < 2 or sorted(args.slews) != args.slews or len(set(args.slews)) != len(args.slews):
         fail('--slews needs two or more rising values')
@@ -54,6 +125,8 @@ def main():
         fail(f'--max-transition {args.max_transition:g} is beyond the last slew {args.slews[-1]:g}')
 
     models = [open(path).read().splitlines() for path in args.models]
+    latency = read_latency(args.clock_latency) if args.clock_latency else None
+    tree_used = set()
     plain_checks = [read_checks(path) for path in args.plain_checks]
     derated_checks = [read_checks(path) for path in args.derated_checks]
     base = models[0]
@@ -73,7 +146,8 @@ def main():
     template_end = None
     sloped_inputs = set()
     compared = 0
-    converted = {'check': 0, 'delay': 0}
+    converted = {'check': 0, 'delay': 0, 'tree': 0}
+    timing_sense = None
     for number, line in enumerate(base):
         stripped = line.strip()
         if stripped.endswith('{'):
@@ -84,6 +158,7 @@ def main():
             if stripped.startswith('timing()'):
                 timing_type = None
                 related_pin = None
+                timing_sense = None
             out.append(line)
             continue
         if stripped == '}':
@@ -97,6 +172,9 @@ def main():
         match = re.match(r'timing_type\s*:\s*(\S+);', stripped)
         if match:
             timing_type = match.group(1)
+        match = re.match(r'timing_sense\s*:\s*(\S+);', stripped)
+        if match:
+            timing_sense = match.group(1)
         match = re.match(r'related_pin\s*:\s*"([^"]+)";', stripped)
         if match:
             related_pin = match.group(1)
@@ -135,6 +213,27 @@ def main():
             sloped_inputs.add(pin)
             converted['check'] += 1
             continue
+        if timing_type in TREE_ARCS:
+            edges = EDGES.get((timing_sense, group))
+            if edges is None or '(scalar)' not in header:
+                fail(f'line {number + 1}: {group} ({header}) of a {timing_sense} {timing_type} arc of {pin} is not read here')
+            spread = max(max(column) - min(column) for column in zip(*(numbers(row) for row in rows)))
+            if spread > args.clock_tolerance:
+                fail(f'line {number + 1}: {timing_type} of {pin} changes by {spread:.3f} with the input slew')
+            key = (pin, *edges)
+            if latency is None or key not in latency:
+                fail(f'{pin}: {timing_type} {edges[0]} to {edges[1]} has no clock latency report here')
+            items = numbers(rows[0])
+            net, whole = latency[key][TREE_ARCS[timing_type]]
+            if len(items) != 1 or abs(items[0] - net) > args.tolerance:
+                fail(f'{pin}: {timing_type} {edges[0]} to {edges[1]}: model {items[0]:.3f}, '
+                     f'network latency in the report {net:.3f}')
+            out.append(f'{indent}values("{whole:.5f}");')
+            tree_used.add(key)
+            converted['tree'] += 1
+            print(f'handoff_slew_tables: {pin} {timing_type} {edges[0]} to {edges[1]}: '
+                  f'{net:.3f} network + {whole - net:.3f} inside hardened blocks = {whole:.3f}')
+            continue
         if len(set(rows)) == 1:
             out.append(line)
             continue
@@ -167,6 +266,8 @@ def main():
         fail('unbalanced braces at the end of the model')
     if template_end is None:
         fail('no lu_table_template to put the new templates beside')
+    if latency is not None and set(latency) != tree_used:
+        fail(f'the clock latency report has {sorted(set(latency) - tree_used)} with no clock tree path in the model')
     if converted['check'] == 0:
         fail('the models hold no input check')
     if all(model == base for model in models):
@@ -196,7 +297,8 @@ def main():
         '  }',
     ]
     note = (f'generated by scripts/handoff_slew_tables.py from write_timing_model at input slews {slews}; '
-            'checks measured under the block\'s own derates')
+            'checks measured under the block\'s own derates'
+            + ('; clock tree paths with hardened blocks\' internal latency' if latency else ''))
     for index, line in enumerate(out):
         if re.match(r'\s*comment\s*:', line):
             out[index] = f'  comment                        : "{note}";'
@@ -206,7 +308,7 @@ def main():
     with open(args.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print(f'handoff_slew_tables: {args.out}: {converted["check"]} checks and {converted["delay"]} '
-          f'delay tables over {len(args.slews)} input slews, max_transition on {limited} inputs; '
+          f'delay tables over {len(args.slews)} input slews, {converted["tree"]} clock tree paths, max_transition on {limited} inputs; '
           f'{compared} plain measurements equal the models within {args.tolerance:g}')
 
 

@@ -99,6 +99,17 @@ foreach kind {derated plain} {
     }
 }
 
+# Each clock's latency to its earliest and latest sink, with the internal
+# clock tree path of a hardened tile's view counted in, at the first slew and
+# without derates, as the model is written. The join below writes these
+# whole latencies into the view's clock tree paths, where the model gives
+# only the network part up to the sink's pin.
+unset_timing_derate
+set_input_transition [lindex $view_slews 0] $data_inputs
+set latency_report $out_dir/logs/views/${library}_clock_latency.txt
+report_clock_latency -include_internal_latency -digits 5 > $latency_report
+puts "clock latency: $latency_report"
+
 # Every input with a table carries a max_transition of 160 ps, the limit on
 # the tile's pins that the top was signed with. The tables run on to 320 ps,
 # so the chip's repair stays well inside them. The kit's own 320 ps would not
@@ -109,4 +120,4 @@ set view_max_transition 160
 puts [exec python3 scripts/handoff_slew_tables.py --out $out_dir/$library.lib \
     --slews {*}$view_slews --models {*}$models \
     --plain-checks {*}$checks(plain) --derated-checks {*}$checks(derated) \
-    --max-transition $view_max_transition]
+    --max-transition $view_max_transition --clock-latency $latency_report]
