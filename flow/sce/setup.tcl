@@ -189,3 +189,15 @@ set stages [dict create \
                    inputs [list $tile_gds $tile_lef] \
                    settings {design macros layout_name} outputs eco.gds] \
 ]
+
+# Thread counts
+# A stage's result can depend on its thread count (the tile's tree stage
+# gave other databases at 6 threads than at 4), and the signed top ran
+# every OpenROAD stage but the pinned routes at the make's 6, so each
+# stage pins its count, whatever FLOW_THREADS says. The count is not part
+# of a stage's key.
+dict for {name spec} $stages {
+    if {[dict get $spec tool] eq "openroad" && ![dict exists $spec threads]} {
+        dict set stages $name threads 6
+    }
+}

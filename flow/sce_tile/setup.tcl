@@ -188,3 +188,19 @@ foreach corner {slow typical fast} {
         after eco inputs [list flow/lib/route.tcl scripts/view_slew_tables.py $sdc(func)] settings $common_settings \
         env [list FLOW_CORNER $corner] outputs ${design}_$corner.lib]
 }
+
+# Thread counts
+# The tree stage's result depends on the thread count too: the tree and
+# global route run at 6 threads gave other databases than at 4 (global
+# route hold +15.0 against +14.2 ps, 32,667 cells against 32,692), while a
+# second run at 4 gave the same bytes. The signed tile's tree and global
+# route ran at 4 and every other OpenROAD stage at the make's 6, so each
+# stage pins its count, whatever FLOW_THREADS says. The count is not part
+# of a stage's key.
+dict set stages cts threads 4
+dict set stages grt threads 4
+dict for {name spec} $stages {
+    if {[dict get $spec tool] eq "openroad" && ![dict exists $spec threads]} {
+        dict set stages $name threads 6
+    }
+}
