@@ -82,3 +82,7 @@ clean_top_signoff_record,sce,signoff,32.6,0.0,10.8,0,0,3597.9,23047,16b16a7
 clean_flat_timing,sce,flat,12.4,0.0,1.8,,,,,16b16a7
 tile_grt_no_clock_ndr,sce_tile,groute,4.2,0.0,14.2,0,,5374.1,32692,6f0e90f
 tile_signoff_no_clock_ndr,sce_tile,signoff,8.7,0.0,11.7,0,0,5374.1,32692,6f0e90f
+release11_tile_signoff_record,sce_tile,signoff,8.7,0.0,11.7,0,0,5374.1,32692,9828cbf
+release11_top_signoff_record,sce,signoff,42.1,0.0,3.7,0,0,3563.4,22701,9828cbf
+release11_flat_timing,sce,flat,8.7,0.0,3.7,,,,,9828cbf
+tile_grt_6_threads,sce_tile,groute,8.6,0.0,15.0,0,,5372.3,32667,9828cbf
