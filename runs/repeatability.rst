@@ -102,3 +102,37 @@ tile's. Its hold repair reroutes with the incremental global router after
 each step, and here the reroutes ran the router's congestion passes and
 dropped the non-default rule of window clock nets (GRT-0273), which the
 signed tile's route did once.
+
+Thread counts of the tree and global route
+==========================================
+
+The tile of release 1.1 had its tree and global route built at 4 threads
+(``FLOW_THREADS=4``), beside its detailed route at the pinned 12 and every
+other stage at the make's default of 6 (runs/tile_clock_ndr.rst). From the
+same scan database, in a checkout of commit 9828cbf with the CI
+environment, the two stages were run again at 6 threads and twice at 4,
+and the detailed route once more at 12 on the second 4-thread global
+route:
+
+==================  ================  ================  ================
+database            release build     again at 4        at 6
+                    (4 threads)
+==================  ================  ================  ================
+tile 4_cts.odb      a65128279c3c3aea  a65128279c3c3aea  7a816d42bec3b2be
+tile 5_grt.odb      f6ab0c6820272724  f6ab0c6820272724  e8f70536bb4bc387
+global route        hold +14.2 ps,    the same          hold +15.0 ps,
+figures             setup +4.2 ps,                      setup +8.6 ps,
+                    32,692 cells                        32,667 cells
+tile final.odb      6728f0b3829f1aaa  6728f0b3829f1aaa  not run
+(route, 12 threads)
+==================  ================  ================  ================
+
+So the tree stage's result depends on its thread count, as the detailed
+router's does, and at a fixed count the tree, the global route and the
+detailed route repeat byte for byte (first 16 hex digits of each
+SHA-256). Which step of the tree stage takes the count was not traced.
+Since commit 4aaf1a7 every OpenROAD stage pins its count in the level's
+setup: the tile's tree and global route 4, its route 12 and ECO route 6,
+the top's route 10 and ECO route 4, and every other stage 6, the counts at
+which both levels of release 1.1 were built. A stage's key leaves the
+count out, so pinning it redid no built stage.
