@@ -8,12 +8,14 @@ HANDOFF := HANDOFF_THREADS=$(HANDOFF_THREADS) tclsh scripts/handoff.tcl
 
 handoff: handoff-tile handoff-top
 
-# The SPEF and effective SDC are copied from each level's sign-off run, so
-# the views wait for that run on the final layout
-handoff-tile: gds-tile tile-views signoff-tile
+# The SPEF and effective SDC are copied from each level's sign-off run on
+# the final layout (make signoff, build/signoff/LEVEL), which must exist:
+# scripts/handoff.tcl stops unless that run read exactly these layout and
+# constraint files, so the run is not made again here
+handoff-tile: gds-tile tile-views
 	$(HANDOFF) sce_tile $(HANDOFF_DIR)/sce_tile
 
-handoff-top: gds-top signoff-top
+handoff-top: gds-top
 	$(HANDOFF) sce $(HANDOFF_DIR)/sce
 
 # Self-test: a sign-off run whose recorded layout is another one (an empty
