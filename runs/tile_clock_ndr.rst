@@ -125,11 +125,15 @@ Its record check passed against runs/signoff.csv, which holds release
 decision-to-clipper cone as before (from
 ``u_decision/clip_entry[5]`` into ``u_clipper/overlap_y_c1``).
 
-Not yet run
-===========
+The top on this tile
+====================
 
-The top has not been built on the tile without the rule, so the hold at
-the top and flat timing are not known for it, and release 1.0 keeps the
-tile with the rule. Clock nets without the wider spacing carry more
-coupling capacitance, which the sign-off timing sees through its
-extraction but not as crosstalk.
+Release 1.1 builds the top on this tile (runs/clean_run.rst). Its
+sign-off gives the top setup +42.1 ps and hold +3.7 ps, the latter on a
+scan link of the top's own, and flat timing finds +11.7 ps of hold inside
+the tiles and +9.8 ps across their boundary at the fast corner. The
+tile's flops spread 71.0 ps in clock arrival by flat timing at the slow
+corner, against 65.1 ps with the rule and the plan's 60 ps share; the
+100 ps across all the tiles' flops holds at 87.4 ps. Clock nets without
+the wider spacing carry more coupling capacitance, which the sign-off
+timing sees through its extraction but not as crosstalk.
