@@ -235,10 +235,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes both levels into ``build/handoff/sce`` and
-``build/handoff/sce_tile``. It depends on the flow and on each level's
-sign-off run, because the SPEF and the effective SDC are that run's, and it
-stops unless the database, the GDS and the SDC are exactly the files that
-the run read. Each level's layout is the one that its setup names in
+``build/handoff/sce_tile``. It reads the flow's final layouts and each
+level's existing sign-off run (``make signoff``), because the SPEF and the
+effective SDC are that run's, and it stops unless the database, the GDS
+and the SDC are exactly the files that the run read. Each level's layout is the one that its setup names in
 ``layout_name``, which is ``final`` unless an ECO writes its own (as the
 tile's does, ``eco``). The tile's files are named as the top's below, with
 ``sce_tile`` for ``sce``.

@@ -118,8 +118,12 @@ insertion, a tile's own tree included: at the slow corner ``core_clk``
 runs from 338.0 ps (a background bank SRAM's clock pin) to 487.0 ps (the
 flops of tile 4, 231.0 ps to its pin and 256.1 ps inside), where
 ``write_timing_model`` alone gave 229.1 ps as the maximum in release
-1.0's view. ``make handoff`` itself was not run, for the reason given
-below.
+1.0's view. Commit 74f27e9 then let ``make handoff`` read the existing
+sign-off runs instead of making them again, and ``make -j2 handoff
+HANDOFF_THREADS=3`` in this checkout, moved to that commit, wrote both
+levels into a folder of their own (the tile in 46 minutes and the top
+in 55, beside a CI run): all 22 files of each level are the same, byte
+for byte, as those of ``scripts/handoff.tcl``.
 
 Release 1.0
 ===========

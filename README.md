@@ -155,11 +155,11 @@ rebuilds it; its clean run is also in
   the make then gave 6 ([runs/repeatability.rst](runs/repeatability.rst)).
   At 4 threads the tree, global route and detailed route of the tile
   repeat byte for byte, and every stage now pins its count.
-* `make handoff` was not run as such: its prerequisites run both
-  sign-offs again. The views of release 1.1 were written by
-  `scripts/handoff.tcl` for each level from the clean run's sign-off
-  runs; each level has its 22 files. No chip-level timer has read them,
-  and their checks were not compared with flat timing.
+* The hand-off views of release 1.1 (22 files a level) were written
+  twice in the clean run's checkout, by `scripts/handoff.tcl` for each
+  level and by `make handoff` at the release commit, with the same files
+  byte for byte. No chip-level timer has read them, and their checks
+  were not compared with flat timing.
 * In the two-tile power run the root gates of the six empty tiles switch
   at 0.112 to 0.113 uW each, against 1.34 uW for a busy tile's gate
   ([runs/power.rst](runs/power.rst)), so they open for a few cycles of the
@@ -235,14 +235,15 @@ route and detailed route repeat byte for byte
 ## Hand-off views
 
 `make handoff` writes the views of each level into `build/handoff/sce_tile`
-and `build/handoff/sce`, after the level's flow and its sign-off run. It
+and `build/handoff/sce`, from the level's final layout and its existing
+sign-off run (`make signoff`), which it does not make again. It
 runs `tclsh scripts/handoff.tcl LEVEL OUT_DIR` for each, which stops unless
 the database, GDS and SDC are exactly the files that the sign-off run read
 (`make selftest-handoff` shows it refusing a run of another layout). The
 integration notes are in [doc/integration.rst](doc/integration.rst).
-The views of release 1.1 were written by `tclsh scripts/handoff.tcl` for
-each level in the clean run, on its sign-off runs; `make handoff` itself
-was not run there, since its prerequisites run both sign-offs again
+In the clean run's checkout at the release commit, `make -j2 handoff
+HANDOFF_THREADS=3` wrote both levels' views, the same files byte for byte
+as `tclsh scripts/handoff.tcl` had written there before for each level
 ([runs/clean_run.rst](runs/clean_run.rst)).
 
 | view | files | made by |
