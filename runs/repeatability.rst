@@ -114,18 +114,18 @@ environment, the two stages were run again at 6 threads and twice at 4,
 and the detailed route once more at 12 on the second 4-thread global
 route:
 
-==================  ================  ================  ================
-database            release build     again at 4        at 6
-                    (4 threads)
-==================  ================  ================  ================
-tile 4_cts.odb      a65128279c3c3aea  a65128279c3c3aea  7a816d42bec3b2be
-tile 5_grt.odb      f6ab0c6820272724  f6ab0c6820272724  e8f70536bb4bc387
-global route        hold +14.2 ps,    the same          hold +15.0 ps,
-figures             setup +4.2 ps,                      setup +8.6 ps,
-                    32,692 cells                        32,667 cells
-tile final.odb      6728f0b3829f1aaa  6728f0b3829f1aaa  not run
+====================  ================  ================  ================
+database              release build     again at 4        at 6
+                      (4 threads)
+====================  ================  ================  ================
+tile 4_cts.odb        a65128279c3c3aea  a65128279c3c3aea  7a816d42bec3b2be
+tile 5_grt.odb        f6ab0c6820272724  f6ab0c6820272724  e8f70536bb4bc387
+global route figures  hold +14.2 ps,    the same          hold +15.0 ps,
+                      setup +4.2 ps,                      setup +8.6 ps,
+                      32,692 cells                        32,667 cells
+tile final.odb        6728f0b3829f1aaa  6728f0b3829f1aaa  not run
 (route, 12 threads)
-==================  ================  ================  ================
+====================  ================  ================  ================
 
 So the tree stage's result depends on its thread count, as the detailed
 router's does, and at a fixed count the tree, the global route and the

@@ -88,7 +88,8 @@ figure                       with the rule         without it
                              (release 1.0)
 ===========================  ====================  ====================
 detailed route               3 h 6 min             24 min
-first pass                   13,080 faults, 42 min 10,368 faults, 8.5 min
+first pass                   13,080 faults,        10,368 faults,
+                             42 min                8.5 min
 passes to 0 faults           9                     7
 router CPU time              25 h 54 min           2 h 26 min
 router peak memory           15.6 GB               7.3 GB
