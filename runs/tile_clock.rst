@@ -24,7 +24,7 @@ parasitics                          earliest         latest           spread
 ==================================  ===============  ===============  ==========
 placement (tree builder's view)     240.6 ps         304.2 ps         63.6 ps
 global route                        274.9 ps         427.4 ps         152.5 ps
-global route, 1st to 99th pctile   281.4 ps         400.8 ps         119.4 ps
+global route, 1st to 99th pctile    281.4 ps         400.8 ps         119.4 ps
 ==================================  ===============  ===============  ==========
 
 The latest registers are the window's ``slot_edges``; the earliest are
