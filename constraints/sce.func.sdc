@@ -84,12 +84,20 @@ set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Only the release of a reset is timed, through the synchronizers' clock
-# to output. Their assertion clears the synchronizers at once, whenever it
-# comes, and m_axis_tvalid and s_axis_tready drop with it. Timed as a path,
-# the assertion would have to cross the die from the west edge to the east
-# port within the port's own 1,000 ps budget.
-set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_fabric_link_reset.stage* u_fabric_port_reset.stage*} -filter "ref_name =~ DFFASRHQN*"]
+# The assertion of a reset clears its synchronizer at once, whenever it
+# comes, and is timed through the synchronizer's clear arc, which the timer
+# leaves out unless told. Behind core_reset_n and fabric_link_reset_n it
+# reaches only registers that it clears (or, for the tiles' root-gate
+# enables, sets) and the first flop of the link-up synchronizer; behind
+# fabric_port_reset_n also m_axis_tvalid and s_axis_tready, whose partner
+# is reset by the same pin. A reset lasts at least 4 ns and a register
+# cleared synchronously needs it settled at one edge inside it, so these
+# paths get 3000 ps, one core_clk period short of the shortest reset.
+set ::sta_preset_clear_arcs_enabled 1
+set reset_sync_outputs [get_pins -of_objects \
+    [get_cells {u_core_reset.stage* u_fabric_link_reset.stage* u_fabric_port_reset.stage*} -filter "ref_name =~ DFFASRHQN*"] \
+    -filter "direction == output"]
+set_max_delay 3000 -ignore_clock_latency -from $reset_inputs -through $reset_sync_outputs
 
 # Ingress FIFO, fabric_clk to core_clk
 # The Gray write pointer changes one bit a push and is sampled by a two-flop

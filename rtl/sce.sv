@@ -153,7 +153,17 @@ module sce (
     .q     (core_up_synced)
   );
 
-  assign link_up = fabric_link_reset_n && core_up_synced;
+  // The fabric-side port state, s_axis_tready and the egress pops see the link
+  // only through this synchronizer, so a core reset's assertion reaches them
+  // at fabric_clk edges alone, from registered state: s_axis_tready falls at
+  // the second rising fabric_clk edge after it (the third, if the first flop
+  // resolves late), and the beats taken at those edges go to the cut packet.
+  sce_sync u_link_up_sync (
+    .clk   (fabric_clk),
+    .rst_n (fabric_port_reset_n),
+    .d     (fabric_link_reset_n && core_up_synced),
+    .q     (link_up)
+  );
 
   // ingress
   sce_ingress u_ingress (

@@ -3,9 +3,12 @@
 // Egress reads the output ring behind the collector and passes each word with
 // its trailer mark through an asynchronous FIFO to the fabric-side output
 // stage. The ring address of every trailer comes from a short queue that the
-// collector fills. The output stage is cleared only by the fabric reset: a beat
-// it offers when a core reset starts stays offered until taken, and a packet
-// that the core reset left open is then closed with a trailer carrying CUT.
+// collector fills. The output stage is cleared only by the fabric reset, and it
+// sees a core reset only through the registered link_up, so it changes at
+// fabric_clk edges alone. It may still load one word at the first edge after a
+// core reset's assertion, from the FIFO's state before it; the beat on offer
+// after that edge stays offered until taken, and a packet that the core reset
+// left open is then closed with a trailer carrying CUT.
 
 module sce_egress (
   input  logic         core_clk,

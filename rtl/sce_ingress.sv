@@ -4,7 +4,9 @@
 // asynchronous FIFO, which the parser empties on core_clk. The port's packet
 // state is kept on fabric_clk and cleared only by the fabric reset. When a core
 // reset alone cuts a packet, the rest of that packet is accepted and dropped
-// after the reset, so that it is not read as a new packet.
+// after the reset, so that it is not read as a new packet. Beats taken between
+// the reset's assertion and the fall of s_axis_tready meet the FIFO's write
+// side in reset and belong to the cut packet.
 
 module sce_ingress (
   input  logic             fabric_clk,
@@ -58,7 +60,10 @@ module sce_ingress (
   logic [66:0] fifo_data;
 
   // port and packet state
-  assign s_axis_tready = link_up && (dropping || !fifo_full);
+  // link_up is registered on fabric_clk, so a core reset alone reaches
+  // s_axis_tready and the packet state only at fabric_clk edges. The fabric
+  // reset, which the source shares, closes the port at once.
+  assign s_axis_tready = fabric_port_rst_n && link_up && (dropping || !fifo_full);
   assign accept = s_axis_tvalid && s_axis_tready;
 
   always_ff @(posedge fabric_clk) begin
@@ -128,7 +133,7 @@ module sce_ingress (
   // checks
   always @(posedge fabric_clk) begin
     if (accept) begin
-      assert (fabric_port_rst_n && fabric_link_rst_n && link_up) else $error("ingress beat accepted in reset");
+      assert (fabric_port_rst_n && link_up) else $error("ingress beat accepted in reset");
     end
   end
 

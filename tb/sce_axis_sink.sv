@@ -43,6 +43,14 @@ module sce_axis_sink
   logic reset_fell = 1'b0;
   logic fabric_reset_fell = 1'b0;
 
+  // The output stage sees a core reset alone only at fabric_clk edges, so it
+  // may load one more word at the first edge after the pin falls. That word
+  // is the case's next one, and it is then the held beat.
+  logic core_alone_fell = 1'b0;
+  int core_alone_edges = 0;
+  logic next_known = 1'b0;
+  logic [66:0] next_word = '0;
+
   // Results of the current case and of the run
   int frames = 0;
   int jobs = 0;
@@ -97,6 +105,10 @@ module sce_axis_sink
   // trailer for a frame left open, because the ports only define it after a
   // held beat.
   task automatic core_reset(input logic offered);
+    int next_index;
+    next_index = offered ? index + 1 : index;
+    next_known = next_index < words;
+    next_word = next_known ? expected[next_index][66:0] : '0;
     if (offered) begin
       held_word = {tuser, tlast, tdata};
       if (index >= words || held_word !== expected[index][66:0]) begin
@@ -179,6 +191,8 @@ module sce_axis_sink
     reset_fell = 1'b1;
     if (!fabric_rst_n) begin
       fabric_reset_fell = 1'b1;
+    end else if (!core_rst_n) begin
+      core_alone_fell = 1'b1;
     end
   end
 
@@ -190,6 +204,24 @@ module sce_axis_sink
     word = {tuser, tlast, tdata};
     in_reset = !core_rst_n || !fabric_rst_n || reset_fell;
     fabric_in_reset = !fabric_rst_n || fabric_reset_fell;
+
+    // Second edge after a core reset alone fell: a word loaded at the first
+    if (armed && core_alone_edges == 1 && tvalid && !fabric_in_reset &&
+        !(allowance == ALLOW_HELD && word === held_word)) begin
+      if (!next_known || word !== next_word) begin
+        bench_fail($sformatf("word loaded at the first edge of a core reset: %s, expected %s", word_text(word),
+                             next_known ? word_text(next_word) : "none"));
+      end
+      held_word = word;
+      allowance = ALLOW_HELD;
+      held_beats++;
+    end
+    if (core_alone_fell) begin
+      core_alone_edges = 1;
+    end else if (core_alone_edges > 0 && core_alone_edges < 1000000) begin
+      core_alone_edges++;
+    end
+    core_alone_fell = 1'b0;
 
     // Nothing offered in reset but the held beat and its trailer
     if (armed && tvalid && in_reset) begin

@@ -32,6 +32,13 @@ module sce_axis_source
   int index = 0;
   int wait_count = 0;
 
+  // A source whose capture path to tready takes capture_ns decides on the
+  // value that tready had that long before each edge. The port's output
+  // budget lets a legal source do so, so it must count the same beats.
+  realtime capture_ns = 0.0;
+  realtime fabric_period_ns = 2.0;
+  logic ready_early = 1'b0;
+
   // Progress
   int accepted_total = 0;
   int accepted_case = 0;
@@ -98,9 +105,20 @@ module sce_axis_source
     return gap;
   endfunction
 
+  initial begin : early_capture
+    forever begin
+      @(posedge fabric_clk);
+      if (capture_ns > 0.0) begin
+        #(fabric_period_ns - capture_ns);
+        ready_early = tready;
+      end
+    end
+  end
+
   // The source shares the fabric reset, so a fabric reset abandons the case
   always @(posedge fabric_clk or negedge fabric_rst_n) begin
     logic offer;
+    logic ready_seen;
     if (!fabric_rst_n) begin
       tvalid <= 1'b0;
       running = 1'b0;
@@ -108,9 +126,14 @@ module sce_axis_source
       wait_count = 0;
     end else begin
       offer = tvalid;
+      ready_seen = capture_ns > 0.0 ? ready_early : tready;
+      if (tvalid && ready_seen !== tready) begin
+        bench_fail($sformatf("the source saw s_axis_tready %b %0.3f ns before the edge, and the port had %b at it",
+                             ready_seen, capture_ns, tready));
+      end
 
       // Beat taken
-      if (tvalid && tready) begin
+      if (tvalid && ready_seen) begin
         accepted_total++;
         accepted_case++;
         last_accept_ns = $realtime;

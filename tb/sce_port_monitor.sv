@@ -22,6 +22,24 @@ module sce_port_monitor
   // the later pin rises.
   localparam int RELEASE_EDGES = 2;
 
+  // A core reset alone reaches s_axis_tready through a fabric_clk
+  // synchronizer, so it may still be high at the first two edges after the
+  // pin falls, and must be low from the third.
+  localparam int ASSERT_EDGES = 2;
+
+  // The port budgets: s_axis_tready settled 900 ps before each edge, the
+  // egress outputs 1,000 ps, except when the fabric reset, which the
+  // partner shares, falls in between.
+  localparam realtime READY_SETTLED_NS = 0.9;
+  localparam realtime EGRESS_SETTLED_NS = 1.0;
+  realtime fabric_period_ns = 2.0;
+  logic ready_early = 1'b0;
+  logic [67:0] egress_early = '0;
+  logic early_taken = 1'b0;
+  logic early_fabric_reset = 1'b0;
+  int core_alone_edges = 0;
+  logic core_alone_fell = 1'b0;
+
   logic armed = 1'b0;
   logic reset_fell = 1'b0;
   logic fabric_reset_fell = 1'b0;
@@ -45,6 +63,20 @@ module sce_port_monitor
     reset_fell = 1'b1;
     if (!fabric_rst_n) begin
       fabric_reset_fell = 1'b1;
+      early_fabric_reset = 1'b1;
+    end else if (!core_rst_n) begin
+      core_alone_fell = 1'b1;
+    end
+  end
+
+  initial begin : early_samples
+    forever begin
+      @(posedge fabric_clk);
+      #(fabric_period_ns - EGRESS_SETTLED_NS);
+      egress_early = {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      #(EGRESS_SETTLED_NS - READY_SETTLED_NS);
+      ready_early = s_axis_tready;
+      early_taken = 1'b1;
     end
   end
 
@@ -59,10 +91,33 @@ module sce_port_monitor
       edges_since_release++;
     end
 
+    // Edges since a core reset alone fell, 1 at the first
+    if (core_alone_fell) begin
+      core_alone_edges = 1;
+    end else if (core_alone_edges > 0 && core_alone_edges < 1000000) begin
+      core_alone_edges++;
+    end
+    if (!fabric_rst_n) begin
+      core_alone_edges = 0;
+    end
+    core_alone_fell = 1'b0;
+
     if (armed) begin
       // Ingress closed in reset and while the synchronizers release
-      if (edges_since_release <= RELEASE_EDGES && s_axis_tready !== 1'b0) begin
+      if (edges_since_release <= RELEASE_EDGES && s_axis_tready !== 1'b0 &&
+          !(fabric_rst_n && !fabric_reset_fell && core_alone_edges > 0 && core_alone_edges <= ASSERT_EDGES)) begin
         bench_fail($sformatf("s_axis_tready high %0d fabric edges after a reset pin was low", edges_since_release));
+      end
+
+      // Outputs settled within their budgets before the edge
+      if (early_taken && !early_fabric_reset && fabric_rst_n) begin
+        if (s_axis_tready !== ready_early) begin
+          bench_fail($sformatf("s_axis_tready changed from %b to %b less than %0.3f ns before a fabric edge",
+                               ready_early, s_axis_tready, READY_SETTLED_NS));
+        end
+        if ({m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} !== egress_early) begin
+          bench_fail($sformatf("an egress output changed less than %0.3f ns before a fabric edge", EGRESS_SETTLED_NS));
+        end
       end
       if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
         bench_fail("s_axis_tready or m_axis_tvalid unknown after reset");
@@ -88,6 +143,9 @@ module sce_port_monitor
       first_ready_offered = s_axis_tvalid;
       first_ready_edges = edges_since_release;
     end
+
+    early_taken = 1'b0;
+    early_fabric_reset = 1'b0;
 
     offer_pending = m_axis_tvalid && !m_axis_tready;
     offer_word = word;

@@ -13,6 +13,12 @@ module sce_tb;
   localparam int FIRST_READY_LIMIT = 64;
   localparam int IDLE_CYCLES = 4000;
 
+  // A source that captures s_axis_tready 850 ps before its edge, inside the
+  // port's 900 ps budget, and core resets alone that fall this long before
+  // the edge that takes a packet's first or last beat
+  localparam realtime CAPTURE_NS = 0.85;
+  localparam realtime CAPTURE_RESET_NS [3] = '{0.80, 0.50, 0.05};
+
   // The limits case gives 706 words, so a stall this long fills the 512-word output ring
   localparam int RING_FILL_CYCLES = 3000;
 
@@ -353,6 +359,7 @@ module sce_tb;
       realtime release_ns;
       int edges;
       int target;
+      logic tail_started;
 
       // Traffic from a random point of a case, or with egress stalled
       name = traffic[step % 4];
@@ -399,7 +406,7 @@ module sce_tb;
       u_sink.set_ready(READY_RANDOM, 70, 0);
       if (core_alone && mid_packet) begin
         u_source.hurry();
-      end else begin
+      end else if (!core_alone) begin
         u_source.load("reset_tail");
         u_source.start(0, 1'b1);
       end
@@ -408,6 +415,16 @@ module sce_tb;
       fabric_rst_n = 1'b1;
       release_ns = $realtime;
 
+      // After a core reset alone the port may take beats at the first two
+      // edges, which go to the cut packet, so a new packet waits for the
+      // release. Those beats may also have ended the cut packet.
+      tail_started = !core_alone;
+      if (core_alone && !u_source.in_packet) begin
+        u_source.load("reset_tail");
+        u_source.start(0, 1'b1);
+        tail_started = 1'b1;
+      end
+
       // The first beat on offer must be taken in the first ready cycle
       wait_first_ready(release_ns, edges);
       ready_min = edges < ready_min ? edges : ready_min;
@@ -415,9 +432,11 @@ module sce_tb;
 
       // A packet cut by a core reset alone is finished, then dropped
       if (core_alone && mid_packet) begin
+        cut_packets++;
+      end
+      if (!tail_started) begin
         wait (!u_source.in_packet);
         @(negedge fabric_clk);
-        cut_packets++;
         u_source.load("reset_tail");
         u_source.start(0, 1'b1);
       end
@@ -436,6 +455,61 @@ module sce_tb;
     if (core_alone && (cut_packets == 0 || u_sink.held_beats == 0 || u_sink.cut_trailers == 0)) begin
       bench_fail("a core reset alone never cut an ingress packet, held an egress beat or gave a CUT trailer");
     end
+  endtask
+
+  // Core resets alone between the source's capture of s_axis_tready and the
+  // edge, once on a packet's first beat and once on its last at each
+  // distance. The rest of the cut packet must be dropped and reset_tail
+  // taken whole.
+  task automatic run_reset_capture();
+    int first_beats = 0;
+    int last_beats = 0;
+    u_source.capture_ns = CAPTURE_NS;
+    for (int step = 0; step < 2 * $size(CAPTURE_RESET_NS); step++) begin
+      logic on_last;
+      realtime before_ns;
+      int target;
+      on_last = step % 2 == 1;
+      before_ns = CAPTURE_RESET_NS[step / 2];
+      u_source.load("workload");
+      u_sink.load("workload");
+      u_sink.set_ready(READY_RANDOM, 60, 0);
+      u_source.start(0, 1'b0);
+      target = $urandom_range(600, 20);
+      wait (u_source.accepted_case >= target);
+
+      // A beat on offer that the port will take at the next edge: the first
+      // of a packet of several beats, or the last of one
+      do begin
+        @(negedge fabric_clk);
+      end while (!(s_axis_tvalid && s_axis_tready &&
+                   (on_last ? (s_axis_tlast && u_source.in_packet) : (!s_axis_tlast && !u_source.in_packet))));
+      #(fabric_period / 2.0 - before_ns);
+      if (on_last) begin
+        last_beats++;
+      end else begin
+        first_beats++;
+      end
+
+      u_sink.core_reset(m_axis_tvalid);
+      u_source.halt = 1'b1;
+      core_rst_n = 1'b0;
+      u_sink.load("reset_tail");
+      u_sink.set_ready(READY_RANDOM, 70, 0);
+      u_source.hurry();
+      #(RESET_NS);
+      core_rst_n = 1'b1;
+
+      // The source ends the packet that it was in, then sends reset_tail
+      wait (!u_source.in_packet);
+      @(negedge fabric_clk);
+      u_source.load("reset_tail");
+      u_source.start(0, 1'b1);
+      wait_case_done();
+    end
+    u_source.capture_ns = 0.0;
+    $display("reset_capture: %0d core resets on a first beat and %0d on a last beat, %0.3f to %0.3f ns before the edge, tready captured %0.3f ns before it",
+             first_beats, last_beats, CAPTURE_RESET_NS[$size(CAPTURE_RESET_NS) - 1], CAPTURE_RESET_NS[0], CAPTURE_NS);
   endtask
 
   initial begin : test_sequence
@@ -460,6 +534,8 @@ module sce_tb;
     // acted: a netlist started from random or all-ones flops holds any state
     // until then, its tile resets among it.
     $assertoff;
+    u_source.fabric_period_ns = fabric_period;
+    u_monitor.fabric_period_ns = fabric_period;
     clocks_set = 1'b1;
 
     // Power-on reset
@@ -485,6 +561,7 @@ module sce_tb;
       "reset_core": run_resets(1'b1, 1'b0);
       "reset_fabric": run_resets(1'b0, 1'b1);
       "reset_both": run_resets(1'b1, 1'b1);
+      "reset_capture": run_reset_capture();
       default: bench_fail({"unknown test ", test_name});
     endcase
 
