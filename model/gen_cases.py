@@ -315,8 +315,19 @@ def check_frames(engine, frames, first):
 
 # cases
 
-def case_workload(rng):
+def workload_config():
+    """The full load of the requirements: three iterations a corner, which is
+    a mean of at least four decisions a job. A coarser first guess of the
+    menu entry (step_shift 8) and serif sides 32 apart leave most jobs four
+    or five decisions."""
     config = standard_config()
+    config.step_shift = 8
+    config.serif = [(side, side, 255) for side in range(40, 40 + 8 * 32, 32)]
+    return config
+
+
+def case_workload(rng):
+    config = workload_config()
     stimulus = Stimulus()
     stimulus.config(config)
     for k in range(8):
@@ -331,7 +342,7 @@ def case_workload(rng):
     def verify(engine):
         decisions = [taken for frame in engine.frames for _, taken in frame.results]
         mean = sum(decisions) / len(decisions)
-        expect(2.9 <= mean <= 3.1, f"workload mean of {mean:.2f} decisions a job")
+        expect(4.0 <= mean <= 4.2, f"workload mean of {mean:.2f} decisions a job")
 
     return stimulus, verify
 
