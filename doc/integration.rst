@@ -40,7 +40,8 @@ ports                                               clock       outside the engi
 ``m_axis_tready``                                   fabric_clk  input 1,000 ps, 0 ps
 ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``  fabric_clk  output 1,000 ps, 0 ps
 ``core_rst_n``, ``fabric_rst_n``                    none        at most 1,000 ps to the synchronizers,
-                                                                no hold, only the release is timed
+                                                                3,000 ps through their clear arcs,
+                                                                no hold
 ``scan_en``, ``scan_mode``                          none        held at 0
 ``scan_in``                                         none        at most 1,000 ps, no hold
 ``scan_out``, ``scan_mismatch``                     core_clk    held low by ``scan_en``
@@ -130,8 +131,8 @@ each clock. The internal resets then last at least four ``core_clk`` and two
 ``fabric_clk`` cycles.
 
 A normal start asserts both resets together, releases them, and waits for
-``s_axis_tready``. It rises within 64 ``fabric_clk`` cycles of the later
-release and never in the first two. The configuration registers are then
+``s_axis_tready``. Sampled at rising ``fabric_clk`` edges, it is low at the
+first two edges after the later release and high by the 64th. The configuration registers are then
 zero and must be written on the ingress stream before the first frame,
 after every reset. Either reset alone clears the whole core, and the
 interface document gives what each does to a transfer in flight.

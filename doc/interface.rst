@@ -109,7 +109,8 @@ configuration packet while a frame lacks its       the frame is closed with ``MI
 background                                         first
 shot packet while a frame lacks its background     the frame is closed with ``MISSING_BG``
                                                    first
-background packet with no frame waiting            dropped, ``STRAY_BG`` in the next trailer
+background packet with no frame waiting            dropped, ``STRAY_BG`` in the trailer of the
+                                                   next frame that the parser closes
 egress backpressure while results arrive           results wait in the reorder buffer, dispatch
                                                    stops when all 16 entries are used
 results from several tiles in one cycle            the order of arrival is free, output order
@@ -127,26 +128,40 @@ asserted alone or together, at any time.
 =======================  ============================================================
 event                    behaviour at the ports
 =======================  ============================================================
-either reset asserted    ``s_axis_tready`` low; ``m_axis_tvalid`` low (except as below)
+fabric reset asserted    ``s_axis_tready`` and ``m_axis_tvalid`` low at once
+core reset alone         ``s_axis_tready`` and the egress output stage see it through
+asserted                 a ``fabric_clk`` synchronizer and change only at
+                         ``fabric_clk`` edges. Sampled at rising edges,
+                         ``s_axis_tready`` may still be high at the first two edges
+                         after the assertion (three, if the synchronizer's first
+                         flop resolves late) and is low from the next. Beats taken
+                         at those edges belong to the packet that the reset cuts;
+                         a packet that starts there is cut with it. The output
+                         stage may load one more word at the first edge.
+                         ``m_axis_tvalid`` is otherwise low (except as below)
 fabric reset             the whole engine is cleared, including packet state at both
                          ports; frames and packets in flight are lost
 core reset alone         the core, the tiles and both FIFOs are cleared; the fabric
                          side keeps its packet state
 ingress packet cut by a  after the reset ends, the rest of that packet is accepted
 core reset alone         and dropped through ``tlast``
-egress frame open when   a beat on offer stays offered until taken; then a trailer
-a core reset alone       with only ``CUT`` set and zero counts follows with ``tlast``
-starts
-after any reset          ``s_axis_tready`` rises within 64 ``fabric_clk`` cycles of
-                         the later release, never in the first two; the
-                         configuration must be loaded again; the next beat of a
-                         new packet is accepted in the first cycle that
-                         ``s_axis_tready`` is high
+egress frame open when   the beat on offer after the first ``fabric_clk`` edge that
+a core reset alone       follows the assertion stays offered until taken; then a
+starts                   trailer with only ``CUT`` set and zero counts follows with
+                         ``tlast``. A held trailer ends its frame, and no ``CUT``
+                         trailer follows it.
+after any reset          sampled at rising ``fabric_clk`` edges, ``s_axis_tready`` is
+                         low at the first two edges after the later release and
+                         high by the 64th; the configuration must be loaded again;
+                         the next beat of a new packet is accepted in the first
+                         cycle that ``s_axis_tready`` is high
 =======================  ============================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset,
-except for the held egress beat and its ``CUT`` trailer, which come from the
-fabric-side output stage that the core reset does not clear.
+except for the beats taken at the first edges of a core reset alone, which
+go to the cut packet, and the held egress beat and its ``CUT`` trailer,
+which come from the fabric-side output stage that the core reset does not
+clear.
 
 Test
 ====

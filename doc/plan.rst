@@ -171,8 +171,10 @@ bit    flag              set when
 1      ``SHORT_BG``      the background packet held too few records
 2      ``LONG_BG``       the background packet held too many records
 3      ``OVERSIZE``      shots were dropped at the 256-job limit
-4      ``UNKNOWN_KIND``  a kind-3 packet was dropped since the last trailer
-5      ``STRAY_BG``      a background packet with no frame was dropped
+4      ``UNKNOWN_KIND``  a kind-3 packet was dropped since the parser closed the
+                         previous frame
+5      ``STRAY_BG``      a background packet with no frame was dropped since the
+                         parser closed the previous frame
 6      ``CUT``           the frame's output was cut by a core reset
 7      reserved          0
 =====  ================  ===================================================
@@ -224,8 +226,9 @@ x = 65,500 and a neighbour spanning x = 0 to 200 give differences of 65,500
 and 65,300, which wrap to -36 and -236 and would add false intensity. With
 the clamp after an 18-bit difference both read 127 and the shot adds nothing.
 
-The bounds of E6 and E7 follow from the 13-bit profile: ``|q| <= 4,585`` and
-``|r| <= 4,567``, so neither truncation can overflow 16 bits.
+The bounds of E6 and E7 follow from the 13-bit profile:
+``-4,586 <= q <= 4,585`` and ``-4,569 <= r <= 4,567``, so neither truncation
+can overflow 16 bits.
 
 Background
 ----------
@@ -371,7 +374,8 @@ and sends the job to a free tile. It dispatches the job on shot ``i`` only
 when
 
 * the frame's background is complete (or the frame was closed without it),
-* shot ``min(i + 11, last)`` has been broadcast, and
+* shot ``min(i + 11, last)`` has been broadcast, so that its broadcast beat
+  reaches the tile in an earlier cycle than the job's beat 0, and
 * a reorder entry is free.
 
 Of the free tiles it picks the lowest-numbered one, so light work stays on
@@ -441,16 +445,17 @@ runs as follows:
    one iteration takes 18 cycles against the limit of 20. An assertion in
    the decision unit checks that limit on every job.
 
-At one lane and three decisions a job takes about 80 cycles, so the eight
-tiles retire a job about every 10 cycles against the required 16 (the
-workload measures 10.5). The ingress, at 2.25 beats
+At one lane and four decisions, the three iterations a corner of the
+required load, a job takes about 98 cycles, so the eight tiles retire a job
+about every 12 cycles against the required 16 (the workload, at a mean of
+4.06 decisions a job, measures 12.7). The ingress, at 2.25 beats
 a job and 500 MHz, needs 4.5 core cycles a job and does not bind.
 
 ``N_EVAL`` (1 to 4) is the sizing parameter. Results do not depend on it,
 since the base total cannot saturate. It is set to 1, the value that brings
 the tile nearest the planned 26,000 cells (30,781 cells from synthesis,
 against 37,081 at 2). The base pass then takes 24 cycles instead of 12, and the workload runs
-at 10.5 core cycles a corner (8.8 at 2 lanes), inside the limit of 16.
+at 12.7 core cycles a corner, inside the limit of 16.
 
 Tile buses
 ----------
@@ -464,7 +469,7 @@ signal             width  meaning
 =================  =====  =====================================================
 bcast_valid        1      a beat is present
 bcast_cfg          1      1 for a configuration beat, 0 for a shot
-bcast_count        8      running count of the shot
+bcast_count        8      running count of the shot; ignored on a configuration beat
 bcast_data         64     the shot, or address (63:48) and data (47:0)
 =================  =====  =====================================================
 
@@ -474,7 +479,8 @@ Dispatch (top to tile k): a job is five beats in consecutive cycles on
 ====  ======================================================================
 beat  content
 ====  ======================================================================
-0     tag (31:28), shot count (27:20), first (19:12), last (11:4), code (3:1)
+0     tag (31:28), shot count (27:20), first (19:12), last (11:4), code (3:1);
+      bit 0 is ignored
 1     ``c1``, ``c0`` (31:16, 15:0)
 2     ``c3``, ``c2``
 3     ``c5``, ``c4``
@@ -483,8 +489,10 @@ beat  content
 
 ``tile_free`` is high while the tile's queue slot is empty. The top starts a
 job on a tile only when its ``tile_free`` is high and it has started no job
-on that tile in the previous 8 cycles. A tile drops ``tile_free`` within 6
-cycles of a job's first beat.
+on that tile in the previous 8 cycles; a job may start in the cycle after
+``tile_free`` is high at the tile's pin. A tile drops ``tile_free`` within 6
+cycles of a job's first beat. A tile reset lasts at least four cycles, and
+``tile_free`` and ``res_valid`` are low from its third cycle.
 
 Result (tile to top): three beats in consecutive cycles with ``res_valid``
 high. Beat 0 holds the tag (31:28) and the added flag (27). Beats 1 and 2 hold
@@ -515,19 +523,32 @@ domain.
   would resume an older frame's output.
 * The ingress port's packet state and the egress output stage are in
   ``fabric_clk`` and are cleared only by ``fabric_rst_n``.
-* ``s_axis_tready`` is low while either reset is active. If a core reset alone
-  cuts an incoming packet, the port accepts and drops the rest of that packet
+* The fabric-side port state, ``s_axis_tready`` and the egress pops see the
+  link only through a two-flop synchronizer on ``fabric_clk``
+  (``u_link_up_sync``), so a core reset alone reaches them at ``fabric_clk``
+  edges, from registered state. No flop takes a reset's assertion as data
+  unless that reset also clears it or it passes such a synchronizer.
+* ``s_axis_tready`` is low while either reset is active, except that after a
+  core reset alone it may still be high at the first two rising
+  ``fabric_clk`` edges (three, if the synchronizer's first flop resolves
+  late). Beats taken at those edges meet the FIFO's write side in reset and
+  belong to the packet that the reset cuts. If a core reset alone cuts an
+  incoming packet, the port accepts and drops the rest of that packet
   through ``tlast`` once the reset ends, so the remainder is not read as a
-  new packet.
+  new packet. The fabric reset, which the source shares, drops
+  ``s_axis_tready`` at once.
 * ``m_axis_tvalid`` is low while either reset is active, with one exception.
-  A beat that is already offered when a core reset alone starts stays
-  offered until it is taken, as AXI4-Stream requires. If a frame's output
-  was open when the reset started, the port then ends it with a trailer that
-  carries only ``CUT`` (``tdata`` 0x0040_0000_0000_0000), whether or not a
-  beat was on offer.
+  The output stage may load one more word at the first ``fabric_clk`` edge
+  after a core reset alone's assertion, and the beat on offer after that
+  edge stays offered until it is taken, as AXI4-Stream requires. If a
+  frame's output was open when the reset started, the port then ends it with
+  a trailer that carries only ``CUT`` (``tdata`` 0x0040_0000_0000_0000),
+  whether or not a beat was on offer. A held trailer ends its frame, and no
+  ``CUT`` trailer follows it.
 * Both ports open only once the core side reports that it is out of reset,
-  through a synchronizer, so ``s_axis_tready`` rises within 64 ``fabric_clk``
-  cycles after the later reset is released and never in the first two.
+  through a synchronizer. Sampled at rising ``fabric_clk`` edges,
+  ``s_axis_tready`` is low at the first two edges after the later release
+  and high by the 64th.
 * Packets in flight when a reset starts are lost. The configuration must be
   loaded again after any reset.
 
@@ -835,7 +856,7 @@ them changes a result.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 864a941, the last change to ``rtl/``. The first
+The RTL is frozen at commit dbe98e7, the last change to ``rtl/``. The first
 pass through scan, clock trees, routing and sign-off of both levels called
 for no RTL change: the faults it found were in the flow (clock gates' test
 enable, chain order, routing layers) and in the constraints (reset
