@@ -10,9 +10,14 @@ CHECK_NETLIST ?= eco
 CHECK_DB ?= eco
 SIGNOFF_RUNS ?= build/signoff
 
-.PHONY: checks check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
+.PHONY: checks check-reset-data check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
 
-checks: check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
+checks: check-reset-data check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
+
+# No register takes a reset's assertion as data unless that reset clears it
+# or the assertion passes a synchronizer (RTL, read by Yosys)
+check-reset-data:
+	$(PYTHON) scripts/reset_data.py --out $(CHECK_DIR)/reset_data
 
 check-four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
@@ -51,10 +56,19 @@ check-ir:
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 CASES := tests/cases
 
-.PHONY: checks-selftest selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
+.PHONY: checks-selftest selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 
-checks-selftest: selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
+checks-selftest: selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
 	@echo "checks-selftest: every check fails on its bad input"
+
+selftest-reset-data:
+	mkdir -p $(SELFTEST_DIR)
+	! $(PYTHON) scripts/reset_data.py --out $(SELFTEST_DIR)/reset_data_link \
+	    --replace rtl/sce.sv=$(CASES)/reset_data/sce_link_unsynchronized.sv \
+	    --replace rtl/sce_ingress.sv=$(CASES)/reset_data/sce_ingress_link_unsynchronized.sv \
+	    > $(SELFTEST_DIR)/reset_data_link.log 2>&1
+	grep -q "RESET-DATA FAIL u_ingress.in_packet takes fabric_link_reset_n as data" $(SELFTEST_DIR)/reset_data_link.log
+	grep -h "RESET-DATA FAIL" $(SELFTEST_DIR)/reset_data_link.log | head -n 3
 
 selftest-four-state:
 	mkdir -p $(SELFTEST_DIR)
