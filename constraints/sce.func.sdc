@@ -86,31 +86,20 @@ set_false_path -hold -from $reset_inputs
 
 # The assertion of a reset clears its synchronizer at once, whenever it
 # comes, and is timed through the synchronizer's clear arc, which the timer
-# leaves out unless told. A reset lasts at least 4 ns, and a register that
-# it clears synchronously needs it settled at one edge inside it, so each
-# synchronizer's assertion below gets 3000 ps, one core_clk period short of
-# the shortest reset. scripts/reset_data.py checks on the RTL that no
-# register takes an assertion as data unless that reset clears it or it
-# enters a synchronizer.
+# leaves out unless told, under the bound above: behind core_reset_n and
+# fabric_link_reset_n it reaches only registers that it clears (or, for the
+# tiles' root-gate enables, sets) and the first flop of the link-up
+# synchronizer, which scripts/reset_data.py checks on the RTL.
 set ::sta_preset_clear_arcs_enabled 1
-proc reset_sync_outputs {name} {
-    return [get_pins -of_objects [get_cells $name.stage* -filter "ref_name =~ DFFASRHQN*"] \
-        -filter "direction == output"]
-}
 
-# core_reset_n (either pin) reaches only core_clk registers that it clears,
-# or, for the tiles' root-gate enables, sets.
-set_max_delay 3000 -ignore_clock_latency -from $reset_inputs -through [reset_sync_outputs u_core_reset]
-
-# fabric_link_reset_n (either pin) clears the fabric side of both FIFOs and
-# the core-up synchronizer, and enters the link-up synchronizer as data.
-set_max_delay 3000 -ignore_clock_latency -from $reset_inputs -through [reset_sync_outputs u_fabric_link_reset]
-
-# fabric_port_reset_n (fabric_rst_n) clears the port state and the link-up
-# synchronizer, and drops m_axis_tvalid and s_axis_tready at once, within
-# the same bound; the fabric side that drives and takes both streams is
-# reset by the same pin.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports fabric_rst_n] -through [reset_sync_outputs u_fabric_port_reset]
+# fabric_port_reset_n (fabric_rst_n) also drops m_axis_tvalid and
+# s_axis_tready at once. The fabric side that drives and takes both
+# streams is reset by the same pin and ignores them while it falls, so
+# these two paths have no output budget to meet; they keep the bound of
+# every other path of the pin only through its registers.
+set_false_path -setup -from [get_ports fabric_rst_n] \
+    -through [get_pins -of_objects [get_cells u_fabric_port_reset.stage* -filter "ref_name =~ DFFASRHQN*"] -filter "direction == output"] \
+    -to [get_ports {m_axis_tvalid s_axis_tready}]
 
 # Ingress FIFO, fabric_clk to core_clk
 # The Gray write pointer changes one bit a push and is sampled by a two-flop
