@@ -39,9 +39,8 @@ ports                                               clock       outside the engi
 ``s_axis_tready``                                   fabric_clk  output 900 ps, 0 ps
 ``m_axis_tready``                                   fabric_clk  input 1,000 ps, 0 ps
 ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``  fabric_clk  output 1,000 ps, 0 ps
-``core_rst_n``, ``fabric_rst_n``                    none        at most 1,000 ps to the synchronizers,
-                                                                3,000 ps through their clear arcs,
-                                                                no hold
+``core_rst_n``, ``fabric_rst_n``                    none        at most 1,000 ps to the synchronizers
+                                                                and through their clear arcs, no hold
 ``scan_en``, ``scan_mode``                          none        held at 0
 ``scan_in``                                         none        at most 1,000 ps, no hold
 ``scan_out``, ``scan_mismatch``                     core_clk    held low by ``scan_en``
