@@ -374,8 +374,8 @@ and sends the job to a free tile. It dispatches the job on shot ``i`` only
 when
 
 * the frame's background is complete (or the frame was closed without it),
-* shot ``min(i + 11, last)`` has been broadcast, so that its broadcast beat
-  reaches the tile in an earlier cycle than the job's beat 0, and
+* shot ``min(i + 11, last)`` has been broadcast (its broadcast beat reaches
+  the tile in an earlier cycle than the job's beat 0), and
 * a reorder entry is free.
 
 Of the free tiles it picks the lowest-numbered one, so light work stays on
