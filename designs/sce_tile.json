@@ -72,8 +72,7 @@
       "+test=reset_both +seed=13",
       "+test=reset_core +seed=21",
       "+test=reset_fabric +seed=22",
-      "+test=reset_both +seed=23",
-      "+test=reset_capture +seed=31"
+      "+test=reset_both +seed=23"
     ],
     "timescale": "1ns/1ps"
   },

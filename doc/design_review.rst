@@ -90,7 +90,7 @@ or run that covers the finding and its state.
      - serious
      - the rest of a cut packet is parsed as a new packet, and a reset withdraws an offered egress beat
      - packet state kept in ``fabric_clk``; the rest of a cut packet dropped; an offered beat held, then a ``CUT`` trailer; the port sees a core reset only through a ``fabric_clk`` synchronizer
-     - bench runs ``reset_core`` and ``reset_capture``
+     - bench run ``reset_core`` (with its early-capture resets)
    * - R16 missing background
      - serious
      - three shot packets without background fill both banks and stall ingress; pairing by order shifts every later background

@@ -558,10 +558,12 @@ module sce_tb;
       "errors": run_errors();
       "limits": run_limits();
       "backpressure": run_backpressure();
-      "reset_core": run_resets(1'b1, 1'b0);
+      "reset_core": begin
+        run_resets(1'b1, 1'b0);
+        run_reset_capture();
+      end
       "reset_fabric": run_resets(1'b0, 1'b1);
       "reset_both": run_resets(1'b1, 1'b1);
-      "reset_capture": run_reset_capture();
       default: bench_fail({"unknown test ", test_name});
     endcase
 
