@@ -23,25 +23,26 @@ to ``m_axis_tvalid``.
 Runs on the previous RTL
 ========================
 
-The bench of commit dbe98e7 (its port monitor, source, sink and the
-``reset_capture`` run) on the RTL of commit 160fe98, ``signoff run
+The bench of commit fd3cd11 (its port monitor, source and sink, and the
+six early-capture resets at the end of ``reset_core``) and the cases of
+commit 4b2cf50, on the RTL of commit 160fe98, ``signoff run
 signoff/sce.toml --only bench``:
 
 ==========================================  ===================================================
 bench                                       result
 ==========================================  ===================================================
-as committed                                ``reset_core`` (seeds 11 and 21) and
-                                            ``reset_capture`` fail: ``s_axis_tready`` changed
-                                            from 1 to 0 less than 0.900 ns before a fabric edge
-settling check off                          ``reset_capture`` fails: the source saw
+as committed                                both ``reset_core`` runs (seeds 11 and 21) fail:
+                                            ``s_axis_tready`` changed from 1 to 0 less than
+                                            0.900 ns before a fabric edge
+settling check off                          both pass their twelve swept resets and fail in the
+                                            early-capture ones: the source saw
                                             ``s_axis_tready`` 1 0.850 ns before the edge and the
                                             port had 0 at it
-settling and source checks off              ``reset_capture`` fails on ``reset_tail`` word 0
-                                            (``tdata`` 6bee7fdf12f056ff against 4e464e6203303aff)
+settling and source checks off              both fail on ``reset_tail`` (words 0 and 1)
 ==========================================  ===================================================
 
 The two checks were turned off in a scratch copy only, to see the fault
-reach the output; the committed bench has both.
+reach the output; the committed bench has both. The other ten runs pass.
 
 The mend
 ========
@@ -49,11 +50,11 @@ The mend
 Commit dbe98e7 puts ``link_up`` behind a two-flop synchronizer on
 ``fabric_clk`` (``u_link_up_sync``, cleared by the fabric port reset), so
 the port state, ``s_axis_tready`` and the egress pops change only at
-``fabric_clk`` edges. The same bench, all 13 runs: BENCH PASS. The reset
+``fabric_clk`` edges. The same bench, all 12 runs: BENCH PASS. The reset
 runs report ``s_axis_tready`` first high 7 fabric edges after the release,
-where the interface allows up to 64; ``reset_capture`` reports 3 core
-resets on a first beat and 3 on a last beat, 0.05 to 0.80 ns before the
-edge.
+where the interface allows up to 64, and each ``reset_core`` run reports 3
+early-capture resets on a first beat and 3 on a last beat, 0.05 to
+0.80 ns before the edge.
 
 Constraints
 ===========
