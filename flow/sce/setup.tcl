@@ -123,9 +123,6 @@ set eco_route_passes 10
 # On the top of commit fd3cd11 one hold buffer took three sessions (faults
 # 1, 7 and 2) and was not routed in two rounds
 set eco_release_rounds 6
-# When a session's faults name no held net, the held nets within this
-# distance of a fault are released instead (flow/sce/eco_route.tcl)
-set eco_release_margin_um 0.5
 set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
 set layout_name eco
 
@@ -185,7 +182,7 @@ set stages [dict create \
     eco_route [dict create tool tclsh script flow/lib/eco_route_sessions.tcl tools openroad after eco_repair \
                    inputs [list flow/sce/eco_route.tcl flow/lib/flow.tcl flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $tile_lef] \
                    settings [concat $common_settings tile_lef max_layer min_clock_layer \
-                             eco_route_passes eco_hold_caps eco_release_rounds eco_release_margin_um] \
+                             eco_route_passes eco_hold_caps eco_release_rounds] \
                    threads 4 outputs {eco_route.def eco_routed.txt}] \
     eco       [dict create tool openroad script flow/sce/eco.tcl after eco_route \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $sdc(func) $tile_libs] \
