@@ -120,9 +120,7 @@ set eco_hold_margin_ps 1
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
 # again from their global route (flow/lib/eco_route_sessions.tcl)
-# On the top of commit fd3cd11 one hold buffer took three sessions (faults
-# 1, 7 and 2) and was not routed in two rounds
-set eco_release_rounds 6
+set eco_release_rounds 2
 set eco_hold_caps {M2 {0.013 0.002} M3 {0.013 0.002}}
 set layout_name eco
 
