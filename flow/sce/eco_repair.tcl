@@ -22,7 +22,11 @@ global_route -start_incremental
 # are estimated from placement, as in the tile's ECO (RSZ-0074 on the
 # partial routes of a routed database).
 est::set_parasitics_src placement
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 80
+if {$eco_hold_repair} {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 80
+} else {
+    puts "eco: hold repair is off in the setup (eco_hold_repair 0)"
+}
 report_electrical 7_eco_repair.electrical
 
 # Placement and global routes of the changed nets

@@ -117,6 +117,13 @@ set grt_setup_margin_ps 20
 # The flow's own extraction gives the scan link that missed hold -0.53 ps
 # at fast, as sign-off does (-0.531 ps), so 1 ps covers the difference.
 set eco_hold_margin_ps 1
+# On the routed top of commit fd3cd11 the one hold buffer that the repair
+# inserts (on the scan link from u_egress.out_cut to the SI pin of
+# u_egress.u_fifo.read_gray[3], 3.8 ps short at fast) was routed in no
+# session among the held wires, at margins of 1, 2, 3 and 5 ps
+# (runs/core_reset.rst). The ECO therefore repairs nothing on this layout,
+# and sign-off reports the miss.
+set eco_hold_repair 0
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
 # again from their global route (flow/lib/eco_route_sessions.tcl)
@@ -175,7 +182,7 @@ set stages [dict create \
     eco_repair [dict create tool openroad script flow/sce/eco_repair.tcl after {route extract} \
                    inputs [concat flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $sdc(func) $tile_libs] \
                    settings [concat $common_settings max_layer min_clock_layer route_adjustments \
-                             eco_hold_margin_ps] \
+                             eco_hold_margin_ps eco_hold_repair] \
                    outputs {eco_repair.odb eco_repair.def eco_repair.guide eco_nets.txt eco_cells.txt}] \
     eco_route [dict create tool tclsh script flow/lib/eco_route_sessions.tcl tools openroad after eco_repair \
                    inputs [list flow/sce/eco_route.tcl flow/lib/flow.tcl flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl $tile_lef] \
