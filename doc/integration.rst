@@ -16,7 +16,10 @@ These notes go with release 1.1 (commit 74f27e9, whose layouts come from
 the clean run of commit 9828cbf). Every figure below comes from that run
 (runs/clean_run.rst) unless it names another run. ``sce_tile`` is signed
 off (SIGNOFF PASS); ``sce`` is not, for its mutant draw alone (see Open
-items).
+items). The reset behaviour at the ports and the reset pins' budgets
+below are those of the RTL and constraints since commit dbe98e7, whose
+top misses hold and slew at sign-off and has no hand-off views yet
+(README); release 1.1 drops ``s_axis_tready`` at once on either reset.
 
 Ports and budgets
 =================

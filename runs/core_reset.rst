@@ -84,3 +84,74 @@ through the port handshake). On the ``sce.sv`` and ``sce_ingress.sv`` of
 commit 160fe98 it fails on ``in_packet``, ``dropping``, the egress output
 stage, ``out_data`` and the ingress entries, each taking
 ``fabric_link_reset_n`` as data.
+
+Layouts
+=======
+
+The checkout's build folder was empty (a new machine), and both levels
+were built from it in the CI environment with the stages' pinned thread
+counts: ``make -j3 synth-top gds-tile tile-views``, then ``make gds-top``
+beside the tile's recorded sign-off run. Two false starts are not in the
+figures: the first tile build ran while ``designs/sce_tile.json``, which
+keys the tile's synthesis, gained a thirteenth bench run, so its stamps
+were deleted and the tile built again; and after the bench went back to
+twelve runs (the design check allows no more), both levels were built
+again from synthesis at commit fd3cd11.
+
+The tile came out with the same verdict as release 1.1 but not the same
+layout, although no file that a tile stage reads changed since the
+release: detailed routing's first pass gave 10,098 faults where release
+1.1's gave 10,368, and sign-off gives setup +30.4 ps where release 1.1
+had +8.7 ps. The stages repeat byte for byte at their pinned thread
+counts on one machine (runs/repeatability.rst); across machines they did
+not here.
+
+The top's detailed route took 47 minutes on 10 threads (first pass 5,639
+faults, 0 after the seventh). The flow's own extraction then found one
+hold miss at the fast corner, -3.8 ps on the scan link from
+``u_egress.out_cut`` to the SI pin of ``u_egress.u_fifo.read_gray[3]``,
+whose launch and capture flops sit 69 ps apart on the ``fabric_clk``
+tree. The ECO's hold repair inserts one buffer beside ``read_gray[3]``,
+and routing it among the held wires failed every time:
+
+=========================================  =========================================
+ECO setting                                result
+=========================================  =========================================
+margin 1 ps, two release rounds            faults 1, 7, 2 in three sessions; stage
+                                           failed
+six release rounds (commit 3e8371c)        the same three sessions, then one M2 short
+                                           between two released nets (``net8175``,
+                                           ``_10869_``); nothing left to release
+held nets within 0.5 um of such a fault    16 nets released; the fifth session ended
+released as well (commit 3f5523c)          at 95 faults and was stopped
+margins of 2, 3 and 5 ps                   the same first-session fault against
+                                           ``net8175`` (at 5 ps two buffers); stopped
+=========================================  =========================================
+
+The last two commits were reverted. A wider hold margin at global route
+was tried in a scratch checkout as well: at 30 ps instead of 20 ps it found
+4,260 endpoints to repair, and it was stopped. Since commit 7090863 the
+top's ECO repairs nothing (``eco_hold_repair 0``), so its routed layout
+is the one that sign-off judges, and the miss stands there.
+
+Sign-off of these layouts
+=========================
+
+``signoff run signoff/sce_tile.toml --record`` on the tile: SIGNOFF PASS,
+27 checks (setup +30.4 ps, hold +10.7 ps, 2.004 mW in the busy window of
+the retuned workload). ``signoff run signoff/sce.toml --record`` on the
+top of commit 7090863: SIGNOFF FAIL, 26 checks passed, failed slack and
+electrical, mutants open::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst _20162_/B 0.3296 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst _20162_/B 0.3296 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed
+            fail hold/func/FF: -0.00376 ns (at least 0), u_egress.out_cut$_DFFE_PP_/QN to
+                 u_egress.u_fifo.read_gray[3]$_DFF_P_/SI; 1 of 11597 endpoints miss
+            fail hold/shift/FF: -0.00376 ns (at least 0), the same link; 1 of 11071 endpoints miss
+
+Setup is +30.0 ps at the slow corner, and ``sdc``, ``constrained`` and
+``exceptions`` pass with the reset assertions timed through the clear
+arcs. The mutants check gives the same five survivors as release 1.1's
+run. The figures are in the README and runs/power.rst.

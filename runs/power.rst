@@ -9,41 +9,43 @@ bench run:
 =========  ================  ============================================
 state      bench run         window
 =========  ================  ============================================
-full load  workload          busy, 1,290 to 20,550 ns, every tile working
-idle       idle              562 to 4,562 ns, every tile empty
-two tiles  two_tile          352 to 10,194 ns, tiles 0 and 1 busy
+full load  workload          busy, 1,292 to 24,668 ns, every tile working
+idle       idle              564 to 4,564 ns, every tile empty
+two tiles  two_tile          354 to 10,196 ns, tiles 0 and 1 busy
 =========  ================  ============================================
 
 The runs are build/signoff/sce_tile and build/signoff/sce (the full
 sign-off runs; the top's is its recorded run), and sce_tile_idle,
 sce_tile_two_tile, sce_idle and sce_two_tile beside them, made with
-``-D activity=... -D window=...``. All six are on the layouts of release
-1.1, the clean run of the flow of commit 9828cbf (runs/clean_run.rst).
+``-D activity=... -D window=...``. All six are on the layouts of commit
+7090863, built from an empty folder (runs/core_reset.rst), with the
+workload case at three iterations a corner (a mean of 4.06 decisions a
+job).
 ``make check-power`` reads all six:
 
 =========  ==============  ========  ================  ===================
 state      top own cells   one tile  engine std cells  SRAMs (estimate)
 =========  ==============  ========  ================  ===================
-full load  3.794 mW        2.228 mW  21.619 mW         40.121 mW
-idle       2.493 mW        0.021 mW  2.662 mW          38.774 mW
-two tiles  2.637 mW        0.598 mW  7.420 mW          38.939 mW
+full load  3.574 mW        2.004 mW  19.603 mW         39.879 mW
+idle       2.480 mW        0.021 mW  2.650 mW          38.770 mW
+two tiles  2.626 mW        0.599 mW  7.416 mW          38.935 mW
 =========  ==============  ========  ================  ===================
 
 ::
 
-    idle standard-cell power 12.31% of full load, at most 15.0%
-    two_tile standard-cell power 34.32% of full load, at most 40.0%
+    idle standard-cell power 13.52% of full load, at most 15.0%
+    two_tile standard-cell power 37.83% of full load, at most 40.0%
     root clock gates closed in idle 8 of 8, switching at full load 8 of 8
     POWER PASS
 
 The two-tile figure counts all eight tiles at the power of the busy tile's
 run, which is an upper bound; with tiles 2 to 7 at the idle tile's power
-it would be 3.960 mW. When idle, the tiles' root gates are closed and a
+it would be 3.951 mW. When idle, the tiles' root gates are closed and a
 tile draws only its leakage (0.021 mW), so the idle power is almost all in
-the top's own cells (2.493 of 2.662 mW): its trees and the trunk up to the
-eight root gates keep running. How that 2.493 mW splits between clock and
+the top's own cells (2.480 of 2.650 mW): its trees and the trunk up to the
+eight root gates keep running. How that 2.480 mW splits between clock and
 leakage was not broken out in the idle run; the busy run gives the top
-2.160 mW of clock power and 0.784 mW of leakage, of which 0.773 mW lies
+2.093 mW of clock power and 0.784 mW of leakage, of which 0.773 mW lies
 outside the three cell flavours (below). At full load
 the tile leaks 0.018 mW, 0.004 mW of it in RVT and 0.014 mW in LVT cells,
 with no SLVT cell, and the top's own RVT and LVT cells 0.011 mW. The
@@ -54,9 +56,9 @@ flavours, which was not traced to its instances.
 (``g_tile_gate[K].u_gate.u_clock_gate.u_icg``) to be closed in the idle
 run, which shows as no switching power on the gate, and to switch at full
 load. In the top runs sce_idle and sce, all eight gates have exactly 0 W of
-switching power when idle and 2.54 to 3.47 uW each at full load. In the
-two-tile run the gates of tiles 2 to 7 have 0.112 to 0.113 uW of
-switching power each, against 1.34 uW for the busy tiles 0 and 1, so those gates open for
+switching power when idle and 2.53 to 3.35 uW each at full load. In the
+two-tile run the gates of tiles 2 to 7 have 0.108 to 0.109 uW of
+switching power each, against 1.28 to 1.29 uW for the busy tiles 0 and 1, so those gates open for
 a few cycles of the window. Which beats open them was not traced.
 
 The SRAM column is the specification's allowance per macro plus what the

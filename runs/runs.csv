@@ -86,3 +86,10 @@ release11_tile_signoff_record,sce_tile,signoff,8.7,0.0,11.7,0,0,5374.1,32692,982
 release11_top_signoff_record,sce,signoff,42.1,0.0,3.7,0,0,3563.4,22701,9828cbf
 release11_flat_timing,sce,flat,8.7,0.0,3.7,,,,,9828cbf
 tile_grt_6_threads,sce_tile,groute,8.6,0.0,15.0,0,,5372.3,32667,9828cbf
+core_reset_tile_grt,sce_tile,groute,9.3,0.0,14.7,0,,5372.7,32673,fd3cd11
+core_reset_tile_signoff_record,sce_tile,signoff,30.4,0.0,10.7,0,0,5372.7,32673,fd3cd11
+core_reset_top_grt,sce,groute,-422.4,-489.8,17.5,0,,86345.8,23001,fd3cd11
+core_reset_top_route,sce,route,-212.4,-245.3,-9.6,0,,137783.4,1792135,fd3cd11
+core_reset_top_eco_start,sce,eco,-361.6,-420.8,-3.8,0,,137783.4,1792135,fd3cd11
+core_reset_top_signoff_record,sce,signoff,30.0,0.0,-3.8,0,0,3599.9,22987,7090863
+core_reset_flat_timing,sce,flat,30.3,0.0,-3.8,,,,,7090863

@@ -10,7 +10,7 @@ and a top `sce` with six SRAMs, in ASAP7 at 1.0 GHz in the slow corner.
 
 ![routed sce](runs/sce_route.png)
 
-The routed top of release 1.1, M4 to M7 drawn from its GDS: eight tiles in
+The routed top of commit 7090863, M4 to M7 drawn from its GDS: eight tiles in
 two rows about the spine of SRAMs and top logic (621.4 by 229.0 um). The
 routed tile is in [runs/sce_tile_route.png](runs/sce_tile_route.png), and
 the placed tile with its units in colour in
@@ -21,150 +21,137 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level view is
 in [doc/integration.rst](doc/integration.rst), and the review findings
 with their tests are in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.1
+## State of the design
 
-Release 1.1 is commit 74f27e9. Its tile builds its clock tree without
-the tree builder's non-default rule
-([runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst)), its hand-off views
-give each clock's whole insertion (see Hand-off views), each stage pins
-the thread count that the layouts were built with, and `make handoff`
-reads the existing sign-off runs instead of making them again. The clean
-run below was made at commit 9828cbf; commits 4aaf1a7 and 74f27e9 add
-only the thread counts, which no stage's key covers, and the hand-off
-target's prerequisites, and in the run's checkout moved to 74f27e9 every
-stage of both levels is up to date. The commits after it change records
-and this file. The RTL is frozen at commit 864a941 (see the plan's RTL freeze
-section).
+The layouts and figures below are those of commit 7090863, built from an
+empty build folder on this machine. Since release 1.1 the fabric-side
+ports see a core reset only through a `fabric_clk` synchronizer (the
+interface document's Resets section; [runs/core_reset.rst](runs/core_reset.rst)),
+the bench checks the ports' settling and a source that captures
+`s_axis_tready` early, the workload case runs at the required three
+iterations a corner, and the top's ECO repairs no hold. The RTL is frozen
+at commit dbe98e7 (see the plan's RTL freeze section). The commits after
+7090863 change records, documents and this file.
 
-* `sce_tile` is signed off: `signoff run signoff/sce_tile.toml` gives
-  SIGNOFF PASS with 28 checks, and so does `signoff run
-  signoff/sce_tile.toml --release`.
+* `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
+  gives SIGNOFF PASS with 27 checks (its tile has the same inputs as
+  release 1.1's, but another layout; see Open items).
 * `sce` is not signed off. `signoff run signoff/sce.toml --record` gives
-  SIGNOFF OPEN: 28 checks pass, routing, DRC, LVS, timing and IR among
-  them, and only the mutants check is open, on its row in
-  [signoff/pending](signoff/pending), whose reason starts with 'tool:'
-  (25 of 30 caught against 26; see Open items). A `--release` run allows
-  nothing open, so it cannot pass while the row stands; it was not
-  repeated on this layout (release 1.0's gave SIGNOFF FAIL on the mutants
-  check alone).
-* `make checks`, `make flat-timing` and `make scan-shift` pass on those
-  layouts (`make checks` runs the four-state reset, gated-flop, SLVT,
-  channel, utilization, power-ratio and IR-split checks).
+  SIGNOFF FAIL on two checks besides the open mutants row: hold misses by
+  3.8 ps at the fast corner on one scan link of the top's own, and one pin
+  has a slew of 329.6 ps against 320 ps at the slow corner (see Open
+  items). Every other check passes, routing, DRC, LVS, IR, the clocks and
+  the constraints among them.
+* `make checks`, `make flat-timing` and `make scan-shift` on these layouts
+  are given in the table (`make checks` runs the reset-as-data,
+  four-state reset, gated-flop, SLVT, channel, utilization, power-ratio
+  and IR-split checks).
 
-Every figure below comes from one clean run: `make -k -j2 signoff
-SIGNOFF_TILE_JOBS=4 SIGNOFF_TOP_JOBS=12` in a checkout of its own, with the
-CI environment (no HOME, the tools' paths only), followed by `make checks
-flat-timing scan-shift`. The build folder was empty but for the tile's
-stages, which were copied from the build that
-[runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst) records; the make found
-each of them up to date, since every stage is keyed on the content of its
-inputs. That build ran the tile's tree and global route at 4 threads and
-the make would have run them at 6, which gives another tile; since commit
-4aaf1a7 the two stages pin 4
-([runs/repeatability.rst](runs/repeatability.rst)). The top was built in
-this run. So no single uninterrupted `make signoff` from an empty folder
-was run at the release commit. As for release 1.0, the make's own run of
-the top's sign-off was stopped as it began and replaced by `--record` and
-the two power runs in the same checkout, since its record check compares
-with [runs/signoff.csv](runs/signoff.csv), which only the recorded run of
-a layout fills. The run is in [runs/clean_run.rst](runs/clean_run.rst).
-Paths through the SRAMs rest on their typical-only views, so those
-figures are estimates.
+The runs, in the CI environment (no HOME, the tools' paths only), each
+stage at its pinned thread count: `make -j3 synth-top gds-tile
+tile-views`, then `make gds-top` beside `signoff run
+signoff/sce_tile.toml --record` and the tile's two power runs, then
+`signoff run signoff/sce.toml --record` beside the top's two power runs,
+and `make checks flat-timing scan-shift`. The recorded runs stand in for
+`make signoff`, whose record check compares with
+[runs/signoff.csv](runs/signoff.csv), which only a recorded run of a
+layout fills. The top was routed once, at commit fd3cd11; the commits
+after it until 7090863 change only the ECO's settings, and its ECO stage
+ran again at each. Paths through the SRAMs rest on their typical-only
+views, so those figures are estimates.
 
-Release 1.0 (commit 2d0451d, flow of f0b38d8) had the tile's clock tree
-with the rule: tile hold +1.8 ps and setup +12.5 ps, top setup +32.6 ps
-and hold +10.8 ps, the same verdicts. The committed flow no longer
-rebuilds it; its clean run is also in
-[runs/clean_run.rst](runs/clean_run.rst).
+Release 1.1 (commit 74f27e9) remains the last release: its tile SIGNOFF
+PASS and its top SIGNOFF OPEN on the mutants row alone (setup +42.1 ps,
+hold +3.7 ps), on the RTL from before the core-reset mend. Its run is in
+[runs/clean_run.rst](runs/clean_run.rst). Release 1.0 (commit 2d0451d)
+had the same verdicts.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| throughput, workload | at most 16.0 core cycles a corner | 10.50 (`N_EVAL` = 1) | sign-off's bench figure, both levels |
-| bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word | `signoff run`, both levels |
+| throughput, workload | at most 16.0 core cycles a corner | 12.75 (`N_EVAL` = 1), on the workload case at the required three iterations a corner (a mean of 4.06 decisions a job) | sign-off's bench figure, both levels |
+| bench, 12 runs at both levels | BENCH PASS | all pass, model-checked word for word, with the ports' settling checks and six early-capture core resets in each `reset_core` run | `signoff run`, both levels |
 | gate-level runs, both levels | pass from three random starts and all ones | tile 24 of 24; top 24 of 24 (synthesized and final netlists) | `signoff run`, both levels |
 | coverage, lines and branches | at least 90% | 100% at both levels (tile 700 lines, 323 branches; top 1,456 and 698, with one exclusion of 2 points) | `signoff run`, both levels |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 25 of 30 (open, pending row starting with 'tool:'), 19 of 20 in control | `signoff run signoff/sce.toml --record` |
-| mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run signoff/sce_tile.toml` |
-| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 32,692 placed at the end; 28,842 logic cells without buffers and ties, by sign-off's count | `signoff run signoff/sce_tile.toml`; flow's ECO report |
-| engine size | about 224,000 cells | 246,011 cells over both levels, by sign-off's count | `signoff run signoff/sce.toml --record` |
-| tile setup and hold | 0 ps at 1.0 GHz | setup +8.7 ps (slow), hold +11.7 ps (fast), both modes | `signoff run signoff/sce_tile.toml` |
-| tile slew, capacitance | at most 0.32 ns | no pin over; worst 255.9 ps and 15.4 fF (slow) | `signoff run signoff/sce_tile.toml` |
-| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 24 min on 12 threads (first pass 10,368 faults), nothing for the ECO to repair | `signoff run signoff/sce_tile.toml`; flow logs |
-| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | port registers' mean arrival 239.0 ps, port skew 21.3 ps; skew among all the tile's flops 71.0 ps by flat timing, over the share (see Open items); rising clock at the flops 178.0 to 256.1 ps in the hand-off slow view; clock-pin slew 37.9 ps (typical) | `signoff run signoff/sce_tile.toml`; `scripts/handoff.tcl` |
+| mutants, tile draw | as above | 29 of 30 and 18 of 20, met | `signoff run signoff/sce_tile.toml --record` |
+| tile size | about 26,000 cells planned; 30,781 from synthesis at `N_EVAL` = 1 | 32,673 placed at the end; 28,842 logic cells without buffers and ties, by sign-off's count | `signoff run signoff/sce_tile.toml --record` |
+| engine size | about 224,000 cells | 246,001 cells over both levels, by sign-off's count | `signoff run signoff/sce.toml --record` |
+| tile setup and hold | 0 ps at 1.0 GHz | setup +30.4 ps (slow), hold +10.7 ps (fast), both modes | `signoff run signoff/sce_tile.toml --record` |
+| tile slew, capacitance | at most 0.32 ns | no pin over; worst 242.6 ps and 15.4 fF (slow) | `signoff run signoff/sce_tile.toml --record` |
+| tile routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 36 of 105 windows, LVS pass; detailed route 5.7 min on 12 threads (first pass 10,098 faults), nothing for the ECO to repair | `signoff run signoff/sce_tile.toml --record`; flow logs |
+| tile clock, slow | insertion at most 260 ps, skew 60 ps (plan's shares) | port registers' mean arrival 239.9 ps, port skew 21.5 ps; skew among all the tile's flops 66.3 ps by flat timing, over the share (see Open items); clock-pin slew 35.6 ps (typical) | `signoff run signoff/sce_tile.toml --record`; `make flat-timing` |
 | tile utilization | 58% | 58.5% (core sized at 55%) | `make check-utilization` |
-| tile IR drop | at most 1% | 0.151% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml` |
-| tile power, busy window | | 2.228 mW (clock 1.214 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml` |
-| top setup and hold | 0 ps at 1.0 GHz | setup +42.1 ps (slow), hold +3.7 ps (fast, a scan link of the top's own), both modes; shift setup +200.1 ps | `signoff run signoff/sce.toml --record` |
-| top slew, capacitance | at most 0.32 ns | no pin over; worst 267.4 ps (slow) and 9.9 fF (fast) | `signoff run signoff/sce.toml --record` |
-| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 290 of 1,449 windows, LVS pass (SRAMs as black boxes, tiles traced to their pins); detailed route 102 min on 10 threads (first pass 5,510 faults); nothing for the ECO to repair | `signoff run signoff/sce.toml --record`; flow logs |
-| top IR drop | at most 2% | 1.025% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml --record` |
-| top power, busy window | | 61.74 mW, of which 57.95 mW in the tiles' and SRAMs' macro power (SRAMs are estimates), 2.16 mW clock and 0.78 mW leakage | `signoff run signoff/sce.toml --record` |
+| tile IR drop | at most 1% | 0.152% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml --record` |
+| tile power, busy window | | 2.004 mW (clock 1.147 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml --record` |
+| top setup and hold | 0 ps at 1.0 GHz | setup +30.0 ps (slow), shift setup +187.0 ps; **hold -3.8 ps (fast, both modes), missed** on the scan link `u_egress.out_cut` to `u_egress.u_fifo.read_gray[3]`/SI, 1 of 11,597 endpoints | `signoff run signoff/sce.toml --record` |
+| top slew, capacitance | at most 0.32 ns | **one pin over: 329.6 ps at `_20162_/B` (slow), missed**; capacitance at most 9.9 fF (slow) | `signoff run signoff/sce.toml --record` |
+| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 290 of 1,449 windows, LVS pass (SRAMs as black boxes, tiles traced to their pins); detailed route 47 min on 10 threads (first pass 5,639 faults); the ECO repairs nothing on this layout | `signoff run signoff/sce.toml --record`; flow logs |
+| top IR drop | at most 2% | 1.015% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml --record` |
+| top power, busy window | | 59.49 mW, of which 55.91 mW in the tiles' and SRAMs' macro power (SRAMs are estimates), 2.09 mW clock and 0.78 mW leakage | `signoff run signoff/sce.toml --record` |
 | outline | tile at most 9,800 um2, top at most 159,000 um2 | tile 9,641 um2, top 142,283 um2 | `signoff run`, both levels |
-| top clocks | port skew at most 100 ps, clock slew 60 ps | `fabric_clk` port skew 57.8 ps (slow), clock-pin slew 35.4 ps (typical); hand-off slow view `core_clk` 338.0 to 487.0 ps to the engine's registers, tiles' trees included | `signoff run signoff/sce.toml --record` |
-| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 12.31%, two tiles 34.32% (engine 21.619, 2.662 and 7.420 mW); every root gate closed in idle | `make check-power` on the six power runs |
-| flat timing, both modes and corners | 0 ps | FLAT TIMING PASS in all four sessions: func slow setup +8.7 ps (inside the tiles; boundary +75.7 ps, top +42.1 ps), func fast hold +3.7 ps (top; inside the tiles +11.7 ps, boundary +9.8 ps); shift slow setup +200.1 ps | `make flat-timing` |
-| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 518.2 to 534.7 ps, skew 87.4 ps across the tiles and 71.0 ps inside each (the plan's share inside a tile is 60 ps) | `make flat-timing` |
-| SRAM read at 330 ps (R10) | reported | +546.2 ps setup slack at 330 ps, +636.4 ps at the sign-off view (estimates) | `make flat-timing` |
+| top clocks | port skew at most 100 ps, clock slew 60 ps | `fabric_clk` port skew 63.8 ps (slow, mean 380.9 ps), clock-pin slew 47.7 ps (typical) | `signoff run signoff/sce.toml --record` |
+| top constraints | sign-off's sdc, constrained and exceptions checks | pass; the reset pins' assertion is timed through the synchronizers' clear arcs under their 1,000 ps bound | `signoff run signoff/sce.toml --record` |
+| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 13.52%, two tiles 37.83% (engine 19.603, 2.650 and 7.416 mW); every root gate closed in idle | `make check-power` on the six power runs |
+| flat timing, both modes and corners | 0 ps | «FLAT» | `make flat-timing` |
+| flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 509.7 to 529.1 ps, skew 85.6 ps across the tiles and 66.3 ps inside each (the plan's share inside a tile is 60 ps) | `make flat-timing` |
+| SRAM read at 330 ps (R10) | reported | +559.5 ps setup slack at 330 ps, +649.7 ps at the sign-off view (estimates) | `make flat-timing` |
 | floorplan targets (pin edges and layers, macro orientation and row, keep-outs, routing layers) | as in the plan's Floorplan section | clean: top floorplan (170 ports, 14 macros), tile at global placement | `make check-floorplan-top`, `make check-floorplan-tile` (CI) |
 | channels between tiles | at most 12 um | 9.936 um between tiles, 5.376 to 5.520 um to the SRAMs | `make check-channels` |
-| flops behind clock gates | at least 95% | 99.10% over the engine (tile 99.42%, top own 89.02%) | `make check-gated-flops` |
+| flops behind clock gates | at least 95% | 99.10% over the engine (tile 99.42%, top own 88.98%) | `make check-gated-flops` |
 | SLVT share | at most 25% | 0% at both levels (final netlists) | `make check-slvt` |
-| IR split | tile 1%, top 2%, 3% in all | tile 0.151%, top 1.025%, 1.176% together | `make check-ir` |
+| IR split | tile 1%, top 2%, 3% in all | tile 0.152%, top 1.015%, 1.167% together | `make check-ir` |
 | scan shift, both levels | every chain, with the vote | pass: the tile's 4 chains (1,763 and 1,764 flops) and the top's 8 chains through the vote, with one tile's chain broken (`scan_mismatch[3]` alone) | `make scan-shift` |
+| reset as data | no register takes a reset's assertion unless that reset clears it or it enters a synchronizer | pass: 134 register and reset pairs, 132 cleared, 2 storage elements allowed with their reasons | `make check-reset-data` (CI) |
 | four-state reset (R1) | no unknown control output | pass, 5 runs | `make check-four-state` |
 
 ## Open items
 
-* The top is not signed off. Its mutant draw catches 25 of 30 against 26.
-  Sign-off's proofs that would replace a survivor stop at fixed CPU limits
-  that its patience setting does not raise, so the five survivors (two
-  hold a root clock gate open, three change no output by our reading) are
-  never replaced. The pending row starts with 'tool:', and was tried again
-  on the recorded run of release 1.1: the same five survivors, each proof
-  stopped at its 20 s limit with an empty log. `make check-power` stands
-  in for the two root-gate survivors by requiring every root gate closed
-  in the idle run. `signoff run signoff/sce.toml --release` cannot pass
-  while the row is open.
-* The top's hold is +3.7 ps at the fast corner, on a scan link of its own
-  (`u_ingress.dropping` into the SI pin of
-  `u_ingress.u_fifo.write_pointer[0]`), which the top's ECO, at its 1 ps
-  margin, does not repair. It was +10.8 ps in release 1.0. The tile's
-  own hold rose from +1.8 to +11.7 ps once its tree dropped the
-  non-default rule ([runs/tile_clock_ndr.rst](runs/tile_clock_ndr.rst)).
-* Inside each tile the flops' clock arrivals spread 71.0 ps by flat
+* The top is not signed off. Its sign-off fails on hold, -3.8 ps at the
+  fast corner in both modes on one scan link of its own
+  (`u_egress.out_cut` into the SI pin of `u_egress.u_fifo.read_gray[3]`,
+  whose flops sit 69 ps apart on the `fabric_clk` tree), and on one pin's
+  slew, 329.6 ps against 320 ps at the slow corner (`_20162_/B`, which the
+  flow's own extraction also gave, 9.6 ps over). The ECO's hold repair
+  inserts one buffer there, and routing it among the held wires failed in
+  every session, at every margin and release setting tried
+  ([runs/core_reset.rst](runs/core_reset.rst)); the ECO now repairs
+  nothing on this layout (`eco_hold_repair 0`), and it never repaired
+  slew. Release 1.1's top, on the RTL from before the core-reset mend, had
+  neither miss.
+* The top's mutant draw catches 25 of 30 against 26. Sign-off's proofs
+  that would replace a survivor stop at fixed CPU limits that its patience
+  setting does not raise, so the five survivors (two hold a root clock
+  gate open, three change no output by our reading) are never replaced.
+  The pending row starts with 'tool:'; on this layout's recorded run the
+  same five survived. `make check-power` stands in for the two root-gate
+  survivors by requiring every root gate closed in the idle run.
+  `signoff run signoff/sce.toml --release` cannot pass while the row is
+  open.
+* The ECO stage's routing of changed nets among held wires is not proven:
+  on this top one hold buffer was routed in no session
+  ([runs/core_reset.rst](runs/core_reset.rst)), and on release 1.0's
+  nine buffers did not converge ([runs/eco_release.rst](runs/eco_release.rst)).
+* The tile was built from the same inputs as release 1.1's and came out
+  with another layout on this machine (setup +30.4 ps where release 1.1
+  had +8.7 ps; first routing pass 10,098 faults against 10,368). The
+  stages repeat byte for byte at their pinned thread counts on one machine
+  ([runs/repeatability.rst](runs/repeatability.rst)), not across these
+  two.
+* Inside each tile the flops' clock arrivals spread 66.3 ps by flat
   timing at the slow corner, against the plan's 60 ps share of the skew
-  budget (65.1 ps in release 1.0, with the tree's non-default rule). The
-  specification's 100 ps across all the tiles' flops holds at 87.4 ps,
-  and the tile's port registers spread 21.3 ps.
-* The ECO stage's routing of changed nets among held wires is not proven
-  on a large change: with 5 ps of hold margin (nine buffers, 21 kept nets
-  routed again) it did not converge. A fault against a held net releases
-  that net into a new session, routed along its own wiring; no run has yet
-  closed a fault that way ([runs/eco_release.rst](runs/eco_release.rst)).
-* Detailed routing takes 24 minutes for the tile on 12 threads and
-  102 minutes for the top on 10 (first pass 5,510 faults, most of them
-  line-end and pin-access faults on M2), against the aim of about an hour
-  a level. The top's own tree keeps the tree builder's rule and has not
-  been tried without it, and the top's faults were not mapped; the
-  routed picture shows its wiring packed into the west half of the spine.
-  The earlier probes of the tile's pass time are in
-  [runs/route_runtime.rst](runs/route_runtime.rst).
-* No single uninterrupted `make signoff` from an empty build folder was
-  run at the release commit: the tile's stages came from an earlier build
-  of the same content, whose tree and global route ran at 4 threads where
-  the make then gave 6 ([runs/repeatability.rst](runs/repeatability.rst)).
-  At 4 threads the tree, global route and detailed route of the tile
-  repeat byte for byte, and every stage now pins its count.
-* The hand-off views of release 1.1 (22 files a level) were written
-  twice in the clean run's checkout, by `scripts/handoff.tcl` for each
-  level and by `make handoff` at the release commit, with the same files
-  byte for byte. No chip-level timer has read them, and their checks
-  were not compared with flat timing.
+  budget (71.0 ps in release 1.1). The specification's 100 ps across all
+  the tiles' flops holds at 85.6 ps, and the tile's port registers spread
+  21.5 ps.
+* Detailed routing took 5.7 minutes for the tile on 12 threads and 47
+  minutes for the top on 10 on this machine (first passes 10,098 and
+  5,639 faults). The top's own tree keeps the tree builder's rule and has
+  not been tried without it, and the top's faults were not mapped.
+* The hand-off views (`make handoff`) were not written for these layouts;
+  those of release 1.1 belong to its layouts.
 * In the two-tile power run the root gates of the six empty tiles switch
-  at 0.112 to 0.113 uW each, against 1.34 uW for a busy tile's gate
-  ([runs/power.rst](runs/power.rst)), so they open for a few cycles of the
-  window. The broadcast beats that every tile takes were not confirmed as
-  the cause.
+  at 0.108 to 0.109 uW each, against 1.28 to 1.29 uW for a busy tile's
+  gate, so they open for a few cycles of the window. The broadcast beats
+  that every tile takes were not confirmed as the cause.
 * The top's own flops are 89.0% behind clock gates; the engine as a whole
   is at 99.1%.
 * The output ring stands beside the middle of the spine instead of at the
@@ -204,9 +191,9 @@ lock,design,bench,mutants` and `--only coverage` on both levels, takes the
 tile through global placement with the constraint and supply checks, holds
 it to the floorplan targets, synthesizes the top and builds its floorplan,
 holds that to the floorplan targets and the channel limit, runs `signoff
-run --early` on both levels, and runs the project's own checks: the
-four-state reset simulation, every check on its bad input, and the scan
-chain file cases. The top's floorplan stage adds about 3 minutes.
+run --early` on both levels, and runs the project's own checks: resets
+as data, the four-state reset simulation, every check on its bad input,
+and the scan chain file cases. The top's floorplan stage adds about 3 minutes.
 
 ## Building
 
@@ -241,8 +228,8 @@ runs `tclsh scripts/handoff.tcl LEVEL OUT_DIR` for each, which stops unless
 the database, GDS and SDC are exactly the files that the sign-off run read
 (`make selftest-handoff` shows it refusing a run of another layout). The
 integration notes are in [doc/integration.rst](doc/integration.rst).
-In the clean run's checkout at the release commit, `make -j2 handoff
-HANDOFF_THREADS=3` wrote both levels' views, the same files byte for byte
+The views exist for release 1.1 only. In its clean run's checkout at the
+release commit, `make -j2 handoff HANDOFF_THREADS=3` wrote both levels' views, the same files byte for byte
 as `tclsh scripts/handoff.tcl` had written there before for each level
 ([runs/clean_run.rst](runs/clean_run.rst)).
 
