@@ -42,22 +42,23 @@ at commit dbe98e7 (see the plan's RTL freeze section). The commits after
   has a slew of 329.6 ps against 320 ps at the slow corner (see Open
   items). Every other check passes, routing, DRC, LVS, IR, the clocks and
   the constraints among them.
-* `make checks`, `make flat-timing` and `make scan-shift` on these layouts
-  are given in the table (`make checks` runs the reset-as-data,
-  four-state reset, gated-flop, SLVT, channel, utilization, power-ratio
-  and IR-split checks).
+* `make checks` and `make scan-shift` pass on these layouts (`make
+  checks` runs the reset-as-data, four-state reset, gated-flop, SLVT,
+  channel, utilization, power-ratio and IR-split checks); `make
+  flat-timing` fails on the same hold miss alone.
 
 The runs, in the CI environment (no HOME, the tools' paths only), each
 stage at its pinned thread count: `make -j3 synth-top gds-tile
 tile-views`, then `make gds-top` beside `signoff run
 signoff/sce_tile.toml --record` and the tile's two power runs, then
 `signoff run signoff/sce.toml --record` beside the top's two power runs,
-and `make checks flat-timing scan-shift`. The recorded runs stand in for
+then the checks of `make checks` (the power and IR checks once the top's
+run had ended), `make flat-timing` and `make scan-shift`. The recorded runs stand in for
 `make signoff`, whose record check compares with
 [runs/signoff.csv](runs/signoff.csv), which only a recorded run of a
 layout fills. The top was routed once, at commit fd3cd11; the commits
-after it until 7090863 change only the ECO's settings, and its ECO stage
-ran again at each. Paths through the SRAMs rest on their typical-only
+after it until 7090863 change only the ECO's settings and scripts and the
+records, and the top's ECO stages ran again at each. Paths through the SRAMs rest on their typical-only
 views, so those figures are estimates.
 
 Release 1.1 (commit 74f27e9) remains the last release: its tile SIGNOFF
@@ -92,7 +93,7 @@ had the same verdicts.
 | top clocks | port skew at most 100 ps, clock slew 60 ps | `fabric_clk` port skew 63.8 ps (slow, mean 380.9 ps), clock-pin slew 47.7 ps (typical) | `signoff run signoff/sce.toml --record` |
 | top constraints | sign-off's sdc, constrained and exceptions checks | pass; the reset pins' assertion is timed through the synchronizers' clear arcs under their 1,000 ps bound | `signoff run signoff/sce.toml --record` |
 | power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 13.52%, two tiles 37.83% (engine 19.603, 2.650 and 7.416 mW); every root gate closed in idle | `make check-power` on the six power runs |
-| flat timing, both modes and corners | 0 ps | «FLAT» | `make flat-timing` |
+| flat timing, both modes and corners | 0 ps | **FLAT TIMING FAIL** on the top's hold alone: fast hold -3.8 ps in both modes (the scan link above; inside the tiles +10.7 ps, boundary +16.1 ps); func slow setup +30.3 ps (inside the tiles; boundary +38.9 ps, top +35.3 ps); shift slow setup +187.0 ps | `make flat-timing` |
 | flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 509.7 to 529.1 ps, skew 85.6 ps across the tiles and 66.3 ps inside each (the plan's share inside a tile is 60 ps) | `make flat-timing` |
 | SRAM read at 330 ps (R10) | reported | +559.5 ps setup slack at 330 ps, +649.7 ps at the sign-off view (estimates) | `make flat-timing` |
 | floorplan targets (pin edges and layers, macro orientation and row, keep-outs, routing layers) | as in the plan's Floorplan section | clean: top floorplan (170 ports, 14 macros), tile at global placement | `make check-floorplan-top`, `make check-floorplan-tile` (CI) |
