@@ -56,10 +56,19 @@ check-ir:
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 CASES := tests/cases
 
-.PHONY: checks-selftest selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
+.PHONY: checks-selftest selftest-vt-swap selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 
-checks-selftest: selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
+checks-selftest: selftest-vt-swap selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
 	@echo "checks-selftest: every check fails on its bad input"
+
+# The top's threshold-voltage swaps (flow/lib/vt_swap.tcl) must refuse a
+# master of another footprint, a wrong present master and unknown names
+selftest-vt-swap:
+	mkdir -p $(SELFTEST_DIR)
+	$(CHECK_OPENROAD) $(CASES)/vt_swap/swaps.tcl > $(SELFTEST_DIR)/vt_swap.log 2>&1 \
+	    || { grep "VT-SWAP" $(SELFTEST_DIR)/vt_swap.log; tail -n 5 $(SELFTEST_DIR)/vt_swap.log; exit 1; }
+	grep -q "VT-SWAP CASE other_footprint: stop as expected" $(SELFTEST_DIR)/vt_swap.log
+	grep "VT-SWAP CASES PASS" $(SELFTEST_DIR)/vt_swap.log
 
 selftest-reset-data:
 	mkdir -p $(SELFTEST_DIR)
