@@ -131,8 +131,9 @@ margins of 2, 3 and 5 ps                   the same first-session fault against
 The last two commits were reverted. A wider hold margin at global route
 was tried in a scratch checkout as well: at 30 ps instead of 20 ps it found
 4,260 endpoints to repair, and it was stopped. Since commit 7090863 the
-top's ECO repairs nothing (``eco_hold_repair 0``), so its routed layout
-is the one that sign-off judges, and the miss stands there.
+top's ECO inserts nothing (``eco_hold_repair 0``), so its routed layout
+is the one that sign-off judges; the miss stood there until the swaps
+below.
 
 Sign-off of these layouts
 =========================
@@ -154,4 +155,62 @@ electrical, mutants open::
 Setup is +30.0 ps at the slow corner, and ``sdc``, ``constrained`` and
 ``exceptions`` pass with the reset assertions timed through the clear
 arcs. The mutants check gives the same five survivors as release 1.1's
-run. The figures are in the README and runs/power.rst.
+run.
+
+Threshold-voltage swaps
+=======================
+
+Both misses were mended in place on the routed top. ASAP7's R and L
+flavours of a cell have the same abstract but for the implant shapes, so
+a swap between them moves no pin and needs no wire. Each candidate was
+timed in OpenROAD on sign-off's layout of commit 7090863, with sign-off's
+extraction of the corner (``parasitics/FF.spef``, ``SS.spef``,
+``TT.spef``), the same Liberty files and the mode's SDC, one corner a
+session; with no swap this gave the -3.7599 ps of the sign-off run
+exactly.
+
+* ``clkbuf_2_2__f_fabric_clk_regs``, BUFx12 from L to R: the last buffer
+  before ``u_egress.out_cut`` and eight other flops, so the link launches
+  later; hold +1.61 ps at fast in both modes.
+* ``_25707_``, ICGx1 from R to L: the clock gate before ``read_gray[3]``,
+  so the link captures earlier; hold -1.06 ps at fast.
+* Both: hold +4.31 ps at fast in both modes and +24.7 ps at typical; the
+  next endpoint at fast has +6.27 ps.
+* ``_20161_``, NAND2x1 from R to L: it drives 19.9 fF into
+  ``_20162_/B``, whose slew falls from 329.6 to 275.2 ps at slow; the
+  next worst pin has 310.3 ps.
+* ``read_gray[3]`` itself, SDFHx1 from R to L, with the first two: hold
+  +5.58 ps. Not taken, since the first two suffice.
+
+Setup stays +30.0 ps at slow in func and +187.0 ps in shift, on other
+paths. Commit ea7f982 lists the three swaps in the top's setup
+(``eco_vt_swaps``), and the eco stage makes them before fill
+(``flow/lib/vt_swap.tcl``). The stage stops unless each instance has the
+listed master now and the new master has the same size, site, pins and
+obstructions; ``make selftest-vt-swap`` shows it refusing a master of
+another footprint (BUFx2 to HB2xp67), a wrong present master and unknown
+names. The list names cells of this routed top: a new route of the top
+stops the eco stage at the first swap whose instance or master does not
+match. Only the eco and GDS stages ran again; the flow's own extraction
+then gave hold +4.3 ps and no slew or capacitance miss (worst slew
+slack 9.7 ps).
+
+Sign-off of the swapped top
+===========================
+
+``signoff run signoff/sce.toml --record`` on the top of commit ea7f982
+(46 minutes on 11 jobs): SIGNOFF OPEN, 28 checks passed, the mutants row
+open as before::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+Hold is +4.3 ps at fast in both modes (the same link), +24.7 ps at
+typical and +46.2 ps at slow; setup +30.0 ps at slow, +187.0 ps in shift;
+worst slew 310.3 ps at ``_20232_/B`` (slow). DRC (0 markers on 290 of
+1,449 windows), LVS, IR (1.015%), the clocks (``fabric_clk`` port skew
+63.7 ps, clock-pin slew 47.7 ps) and the constraint checks pass. Power is
+59.49 mW in the busy window. The five mutant survivors are those of the
+earlier runs. The figures are in the README and runs/power.rst.

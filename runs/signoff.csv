@@ -12,10 +12,10 @@ sce,core_area_um2,141366
 sce,die_area_um2,142283
 sce,excepted_endpoints,4456
 sce,exceptions,43
-sce,hold_slack_ns,-0.00376
+sce,hold_slack_ns,0.004308
 sce,max_delays_ns,1
 sce,period_ns,1
-sce,power_mw,59.4856
+sce,power_mw,59.4851
 sce,setup_slack_ns,0.030036
 sce,synth_cells,16196
 sce,timed_endpoints,23432
