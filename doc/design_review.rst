@@ -60,17 +60,17 @@ or run that covers the finding and its state.
      - minor
      - 280 + 280 ps is 588 ps with the derate, against 595 ps
      - 270 ps at the top, 260 ps in the tile
-     - ``make flat-timing`` on the layouts of commit 7090863: insertion 509.7 to 529.1 ps to the tiles' flops, against 595 ps, and 85.6 ps of skew across the tiles (runs/top_clock.rst, runs/tile_clock.rst, runs/top_boundary.rst)
+     - ``make flat-timing`` on the layouts of commit ea7f982: insertion 509.7 to 529.1 ps to the tiles' flops, against 595 ps, and 85.6 ps of skew across the tiles (runs/top_clock.rst, runs/tile_clock.rst, runs/top_boundary.rst)
    * - R10 typical-only SRAM view
      - minor
      - the SS read is nearer 316 ps than 240 ps
      - read data registered beside the macro, paths designed for a 330 ps read
-     - ``make flat-timing`` on the layouts of commit 7090863: +559.5 ps of setup slack with a 330 ps read, +649.7 ps with the view's (estimates)
+     - ``make flat-timing`` on the layouts of commit ea7f982: +559.5 ps of setup slack with a 330 ps read, +649.7 ps with the view's (estimates)
    * - R11 idle power and SLVT
      - minor
      - SLVT leakage alone can approach the idle limit
      - SLVT kept off flops and clocks, swapped back by slack; leakage reported by threshold
-     - power runs of the busy, idle and two-tile windows on the layouts of commit 7090863: standard-cell power idle 13.52% and two tiles 37.83% of full load (``make check-power``); SLVT 0% (``make check-slvt``)
+     - power runs of the busy, idle and two-tile windows on the layouts of commit ea7f982: standard-cell power idle 13.51% and two tiles 37.83% of full load (``make check-power``); SLVT 0% (``make check-slvt``)
    * - R12 half of each shot bank unused
      - minor
      - at most 128 shots fit a 256-job frame

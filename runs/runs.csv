@@ -95,3 +95,4 @@ core_reset_top_signoff_record,sce,signoff,30.0,0.0,-3.8,0,0,3599.9,22987,7090863
 core_reset_flat_timing,sce,flat,30.3,0.0,-3.8,,,,,7090863
 vt_swap_top_eco,sce,eco,-361.6,-420.8,4.3,0,,137783.4,1792135,ea7f982
 vt_swap_top_signoff_record,sce,signoff,30.0,0.0,4.3,0,0,3599.9,22987,ea7f982
+vt_swap_flat_timing,sce,flat,30.3,0.0,4.3,,,,,ea7f982

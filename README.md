@@ -10,7 +10,7 @@ and a top `sce` with six SRAMs, in ASAP7 at 1.0 GHz in the slow corner.
 
 ![routed sce](runs/sce_route.png)
 
-The routed top of commit 7090863, M4 to M7 drawn from its GDS: eight tiles in
+The routed top of commit ea7f982, M4 to M7 drawn from its GDS: eight tiles in
 two rows about the spine of SRAMs and top logic (621.4 by 229.0 um). The
 routed tile is in [runs/sce_tile_route.png](runs/sce_tile_route.png), and
 the placed tile with its units in colour in
@@ -23,29 +23,28 @@ with their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## State of the design
 
-The layouts and figures below are those of commit 7090863, built from an
+The layouts and figures below are those of commit ea7f982, built from an
 empty build folder on this machine. Since release 1.1 the fabric-side
 ports see a core reset only through a `fabric_clk` synchronizer (the
 interface document's Resets section; [runs/core_reset.rst](runs/core_reset.rst)),
 the bench checks the ports' settling and a source that captures
 `s_axis_tready` early, the workload case runs at the required three
-iterations a corner, and the top's ECO repairs no hold. The RTL is frozen
-at commit dbe98e7 (see the plan's RTL freeze section). The commits after
-7090863 change records, documents and this file.
+iterations a corner, and the top's ECO inserts no cell but makes three
+threshold-voltage swaps in place. The RTL is frozen at commit dbe98e7
+(see the plan's RTL freeze section). The commits after ea7f982 change
+records, documents and this file.
 
 * `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
   gives SIGNOFF PASS with 27 checks (its tile has the same inputs as
   release 1.1's, but another layout; see Open items).
-* `sce` is not signed off. `signoff run signoff/sce.toml --record` gives
-  SIGNOFF FAIL on two checks besides the open mutants row: hold misses by
-  3.8 ps at the fast corner on one scan link of the top's own, and one pin
-  has a slew of 329.6 ps against 320 ps at the slow corner (see Open
-  items). Every other check passes, routing, DRC, LVS, IR, the clocks and
-  the constraints among them.
+* `sce` is not signed off: `signoff run signoff/sce.toml --record` gives
+  SIGNOFF OPEN, 28 checks passed and the mutants row open (pending, with
+  a reason that starts with 'tool:'; see Open items). Setup, hold, slew,
+  routing, DRC, LVS, IR, the clocks and the constraints all pass.
 * `make checks` and `make scan-shift` pass on these layouts (`make
   checks` runs the reset-as-data, four-state reset, gated-flop, SLVT,
-  channel, utilization, power-ratio and IR-split checks); `make
-  flat-timing` fails on the same hold miss alone.
+  channel, utilization, power-ratio and IR-split checks), and so does
+  `make flat-timing`.
 
 The runs, in the CI environment (no HOME, the tools' paths only), each
 stage at its pinned thread count: `make -j3 synth-top gds-tile
@@ -53,11 +52,13 @@ tile-views`, then `make gds-top` beside `signoff run
 signoff/sce_tile.toml --record` and the tile's two power runs, then
 `signoff run signoff/sce.toml --record` beside the top's two power runs,
 then the checks of `make checks` (the power and IR checks once the top's
-run had ended), `make flat-timing` and `make scan-shift`. The recorded runs stand in for
+run had ended), `make flat-timing` and `make scan-shift`. After the swaps
+of commit ea7f982 only the top's eco and GDS stages, its recorded run and
+power runs, and the checks ran again. The recorded runs stand in for
 `make signoff`, whose record check compares with
 [runs/signoff.csv](runs/signoff.csv), which only a recorded run of a
 layout fills. The top was routed once, at commit fd3cd11; the commits
-after it until 7090863 change only the ECO's settings and scripts and the
+after it until ea7f982 change only the ECO's settings and scripts and the
 records, and the top's ECO stages ran again at each. Paths through the SRAMs rest on their typical-only
 views, so those figures are estimates.
 
@@ -84,16 +85,16 @@ had the same verdicts.
 | tile utilization | 58% | 58.5% (core sized at 55%) | `make check-utilization` |
 | tile IR drop | at most 1% | 0.152% (static, ideal supplies on the M5 pins) | `signoff run signoff/sce_tile.toml --record` |
 | tile power, busy window | | 2.004 mW (clock 1.147 mW, leakage 0.018 mW) | `signoff run signoff/sce_tile.toml --record` |
-| top setup and hold | 0 ps at 1.0 GHz | setup +30.0 ps (slow), shift setup +187.0 ps; **hold -3.8 ps (fast, both modes), missed** on the scan link `u_egress.out_cut` to `u_egress.u_fifo.read_gray[3]`/SI, 1 of 11,597 endpoints | `signoff run signoff/sce.toml --record` |
-| top slew, capacitance | at most 0.32 ns | **one pin over: 329.6 ps at `_20162_/B` (slow), missed**; capacitance at most 9.9 fF (slow) | `signoff run signoff/sce.toml --record` |
-| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 290 of 1,449 windows, LVS pass (SRAMs as black boxes, tiles traced to their pins); detailed route 47 min on 10 threads (first pass 5,639 faults); the ECO repairs nothing on this layout | `signoff run signoff/sce.toml --record`; flow logs |
+| top setup and hold | 0 ps at 1.0 GHz | setup +30.0 ps (slow), shift setup +187.0 ps; hold +4.3 ps (fast, both modes) on the scan link `u_egress.out_cut` to `u_egress.u_fifo.read_gray[3]`/SI, which missed by 3.8 ps before the swaps | `signoff run signoff/sce.toml --record` |
+| top slew, capacitance | at most 0.32 ns | no pin over; worst 310.3 ps at `_20232_/B` (slow; `_20162_/B` had 329.6 ps before the swaps); capacitance at most 9.9 fF (slow) | `signoff run signoff/sce.toml --record` |
+| top routing, DRC, LVS | clean | 0 router faults, 0 DRC markers on 290 of 1,449 windows, LVS pass (SRAMs as black boxes, tiles traced to their pins); detailed route 47 min on 10 threads (first pass 5,639 faults); the ECO inserts no cell on this layout and makes three threshold-voltage swaps, which change no wire | `signoff run signoff/sce.toml --record`; flow logs |
 | top IR drop | at most 2% | 1.015% (static, ideal supplies on the M9 pins; SRAM power estimated) | `signoff run signoff/sce.toml --record` |
 | top power, busy window | | 59.49 mW, of which 55.91 mW in the tiles' and SRAMs' macro power (SRAMs are estimates), 2.09 mW clock and 0.78 mW leakage | `signoff run signoff/sce.toml --record` |
 | outline | tile at most 9,800 um2, top at most 159,000 um2 | tile 9,641 um2, top 142,283 um2 | `signoff run`, both levels |
-| top clocks | port skew at most 100 ps, clock slew 60 ps | `fabric_clk` port skew 63.8 ps (slow, mean 380.9 ps), clock-pin slew 47.7 ps (typical) | `signoff run signoff/sce.toml --record` |
+| top clocks | port skew at most 100 ps, clock slew 60 ps | `fabric_clk` port skew 63.7 ps (slow, mean 380.9 ps), clock-pin slew 47.7 ps (typical) | `signoff run signoff/sce.toml --record` |
 | top constraints | sign-off's sdc, constrained and exceptions checks | pass; the reset pins' assertion is timed through the synchronizers' clear arcs under their 1,000 ps bound | `signoff run signoff/sce.toml --record` |
-| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 13.52%, two tiles 37.83% (engine 19.603, 2.650 and 7.416 mW); every root gate closed in idle | `make check-power` on the six power runs |
-| flat timing, both modes and corners | 0 ps | **FLAT TIMING FAIL** on the top's hold alone: fast hold -3.8 ps in both modes (the scan link above; inside the tiles +10.7 ps, boundary +16.1 ps); func slow setup +30.3 ps (inside the tiles; boundary +38.9 ps, top +35.3 ps); shift slow setup +187.0 ps | `make flat-timing` |
+| power ratios, standard cells | idle at most 15%, two tiles at most 40% of full load | idle 13.51%, two tiles 37.83% (engine 19.602, 2.649 and 7.415 mW); every root gate closed in idle | `make check-power` on the six power runs |
+| flat timing, both modes and corners | 0 ps | FLAT TIMING PASS: fast hold +4.3 ps in both modes (the scan link above; inside the tiles +10.7 ps, boundary +16.1 ps); func slow setup +30.3 ps (inside the tiles; boundary +38.9 ps, top +37.2 ps); shift slow setup +187.0 ps | `make flat-timing` |
 | flat timing, tile insertion and skew | at most 595 ps and 100 ps | insertion 509.7 to 529.1 ps, skew 85.6 ps across the tiles and 66.3 ps inside each (the plan's share inside a tile is 60 ps) | `make flat-timing` |
 | SRAM read at 330 ps (R10) | reported | +559.5 ps setup slack at 330 ps, +649.7 ps at the sign-off view (estimates) | `make flat-timing` |
 | floorplan targets (pin edges and layers, macro orientation and row, keep-outs, routing layers) | as in the plan's Floorplan section | clean: top floorplan (170 ports, 14 macros), tile at global placement | `make check-floorplan-top`, `make check-floorplan-tile` (CI) |
@@ -107,18 +108,20 @@ had the same verdicts.
 
 ## Open items
 
-* The top is not signed off. Its sign-off fails on hold, -3.8 ps at the
-  fast corner in both modes on one scan link of its own
-  (`u_egress.out_cut` into the SI pin of `u_egress.u_fifo.read_gray[3]`,
-  whose flops sit 69 ps apart on the `fabric_clk` tree), and on one pin's
-  slew, 329.6 ps against 320 ps at the slow corner (`_20162_/B`, which the
-  flow's own extraction also gave, 9.6 ps over). The ECO's hold repair
-  inserts one buffer there, and routing it among the held wires failed in
-  every session, at every margin and release setting tried
-  ([runs/core_reset.rst](runs/core_reset.rst)); the ECO now repairs
-  nothing on this layout (`eco_hold_repair 0`), and it never repaired
-  slew. Release 1.1's top, on the RTL from before the core-reset mend, had
-  neither miss.
+* The top is not signed off while the mutants row is open (below). Its
+  hold and slew misses of commit 7090863 (-3.8 ps on the scan link from
+  `u_egress.out_cut` into the SI pin of `u_egress.u_fifo.read_gray[3]`,
+  and 329.6 ps at `_20162_/B`) are mended by three threshold-voltage
+  swaps that the eco stage makes on the routed top (`eco_vt_swaps` in
+  `flow/sce/setup.tcl`, `flow/lib/vt_swap.tcl`): the link's launch
+  buffer to RVT and its capture clock gate to LVT, and the NAND2 that
+  drives `_20162_/B` to LVT ([runs/core_reset.rst](runs/core_reset.rst)).
+  The link keeps +4.3 ps of hold at fast, the top's thinnest margin. The
+  swaps name cells of the top routed at commit fd3cd11's inputs, and they
+  are made at commit ea7f982 and after; a new route of the top stops the
+  eco stage until the list is made again for it. The ECO's hold repair
+  stays off (`eco_hold_repair 0`), since its one buffer on that link was
+  routed in no session among the held wires.
 * The top's mutant draw catches 25 of 30 against 26. Sign-off's proofs
   that would replace a survivor stop at fixed CPU limits that its patience
   setting does not raise, so the five survivors (two hold a root clock
@@ -204,7 +207,7 @@ and the scan chain file cases. The top's floorplan stage adds about 3 minutes.
 | `make place-tile`, `scan-tile`, `cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `gds-tile` | the tile stage by stage, each from the last; `eco-tile` repairs the routed tile on its own extraction and routes what changed |
 | `make selftest-eco` | the ECO's closing check, seen failing on its layout with one net's wire removed |
 | `make tile-views` | the tile's Liberty views, one corner a session, from the ECO layout on its extracted parasitics; each input's setup and hold is a table over the input's transition, measured under the tile SDC's derates, with a 160 ps max_transition on each input (`scripts/view_slew_tables.py`; `make selftest-views` shows it stopping on a measurement that is not the model's) |
-| `make place-top` to `make gds-top` | the top's stages, on the tile's views |
+| `make place-top` to `make gds-top` | the top's stages, on the tile's views; the top's eco stage makes the threshold-voltage swaps that its setup lists, and stops on any whose masters differ in abstract (`make selftest-vt-swap` shows it refusing one) |
 | `make signoff` | both levels to GDS, then `signoff run` on the tile and then the top, each followed by its idle and two-tile power runs (`build/signoff/LEVEL_idle`, `LEVEL_two_tile`); `SIGNOFF_TILE_JOBS` and `SIGNOFF_TOP_JOBS` set each level's jobs (default `SIGNOFF_JOBS`, 8) |
 | `make checks`, `make flat-timing`, `make scan-shift` | the project's own checks on the final databases and sign-off runs |
 | `make layout-images` | the pictures of both routed levels in `runs/`, from their GDS |
