@@ -12,14 +12,15 @@ resets, the scan ports and the supply straps on M9. What the ports do is
 specified in the interface document, and the formats and arithmetic are in
 the plan.
 
-These notes go with release 1.1 (commit 74f27e9, whose layouts come from
-the clean run of commit 9828cbf). Every figure below comes from that run
-(runs/clean_run.rst) unless it names another run. ``sce_tile`` is signed
-off (SIGNOFF PASS); ``sce`` is not, for its mutant draw alone (see Open
-items). The reset behaviour at the ports and the reset pins' budgets
-below are those of the RTL and constraints since commit dbe98e7, whose
-top misses hold and slew at sign-off and has no hand-off views yet
-(README); release 1.1 drops ``s_axis_tready`` at once on either reset.
+These notes go with the layouts of commit ea7f982 (RTL of commit
+dbe98e7) and with the hand-off views that ``make handoff`` wrote from
+their sign-off runs in the project's build. Every figure below comes from
+those runs (runs/core_reset.rst, runs/power.rst) unless it names another
+run. ``sce_tile`` is signed off (SIGNOFF PASS); ``sce`` is not, for its
+mutant draw alone (see Open items). These layouts are not a release:
+release 1.1 (commit 74f27e9) remains the last one, on the RTL from before
+the core-reset mend, which drops ``s_axis_tready`` at once on either
+reset, and its notes are those of that commit.
 
 Ports and budgets
 =================
@@ -88,12 +89,12 @@ registers against it.
 The specification allows at most 595 ps of insertion from the ``core_clk``
 pin to any tile flop at the slow corner with the 5% late derate, and 100 ps
 of skew among the tiles' flops. The plan shares the skew as 40 ps between
-tile pins and 60 ps inside a tile. ``make flat-timing`` gives 518.2 to
-534.7 ps of insertion to the tiles' flops and 87.4 ps of skew across all
-of them at the slow corner, with the derate, and 71.0 ps inside each
+tile pins and 60 ps inside a tile. ``make flat-timing`` gives 509.7 to
+529.1 ps of insertion to the tiles' flops and 85.6 ps of skew across all
+of them at the slow corner, with the derate, and 66.3 ps inside each
 tile, over the 60 ps share; the specification's 100 ps across all the
 tiles' flops holds. The tile's hand-off view at the slow corner gives its own tree as
-178.0 to 256.1 ps for the rising edge, without derate.
+178.9 to 252.5 ps for the rising edge, without derate.
 
 The hand-off views at the slow corner give these clock tree paths
 (rising edge, no derate, for a 0 ps edge at the clock pin), beside the
@@ -102,24 +103,24 @@ mean arrival at the port registers that the sign-off runs find:
 =====================================  ==========  ==========  ===============
 clock tree                             view min    view max    sign-off mean
 =====================================  ==========  ==========  ===============
-``core_clk`` to the engine's           338.0 ps    487.0 ps    405.7 ps
+``core_clk`` to the engine's           343.6 ps    483.9 ps    416.1 ps
 registers
-``fabric_clk`` to the top's registers  311.6 ps    400.4 ps    373.2 ps
-tile ``core_clk`` pin to its flops     178.0 ps    256.1 ps    239.0 ps
+``fabric_clk`` to the top's registers  323.5 ps    422.1 ps    380.9 ps
+tile ``core_clk`` pin to its flops     178.9 ps    252.5 ps    239.9 ps
 =====================================  ==========  ==========  ===============
 
-The ``core_clk`` minimum is the clock pin of a background bank SRAM, and
-the maximum the flops of tile 4: 231.0 ps to the tile's pin and 256.1 ps
-of the tile's own tree. ``write_timing_model`` picks these two sinks by
-their whole latency but writes only the part up to the sink's pin, which
-in release 1.0's view gave a maximum of 229.1 ps under a minimum of
-348.2 ps. The hand-off join now writes the whole latency, checking the
-part up to the pin against the model's value. The sign-off mean is over
-the top's own port registers.
+The ``core_clk`` minimum is a register of tile 4's gate at the top
+(``g_tile_gate[4].u_gate.tile_rst_n``), and the maximum the flops of tile
+4: 231.4 ps to the tile's pin and 252.5 ps of the tile's own tree.
+``write_timing_model`` picks these two sinks by their whole latency but
+writes only the part up to the sink's pin, so the hand-off join writes
+the whole latency, checking the part up to the pin against the model's
+value. The sign-off mean is over the top's own port registers, and for
+the tile over its port registers.
 
-The top's sign-off finds its ``fabric_clk`` port registers within 57.8 ps
-of their mean arrival (373.2 ps) at the slow corner, against 100 ps, and
-the clock pins' slew at most 35.4 ps at the typical corner.
+The top's sign-off finds its ``fabric_clk`` port registers within 63.7 ps
+of their mean arrival (380.9 ps) at the slow corner, against 100 ps, and
+the clock pins' slew at most 47.7 ps at the typical corner.
 
 Resets
 ======
@@ -164,7 +165,7 @@ port                    dir  clock       use
 ======================  ===  ==========  ==============================================
 
 The tile chains hold 1,763 or 1,764 flops, and the top's chains 4 to 6 hold
-1,457 or 1,458 and chain 7 holds 639 (``scan_chains.txt`` from each level's
+1,457 or 1,458 and chain 7 holds 641 (``scan_chains.txt`` from each level's
 clock tree stage). A full load therefore takes 1,764 shift cycles.
 The outputs are low whenever ``scan_en`` is low. ``make scan-shift``
 shifted every chain of both routed levels through the vote, and flagged
@@ -189,9 +190,9 @@ gives:
 ===========  ========  =========  ========
 level        drop      drop       share
 ===========  ========  =========  ========
-sce_tile     0.151%    1.055 mV   1.0%
-sce          1.025%    7.176 mV   2.0%
-together     1.176%               3.0%
+sce_tile     0.152%    1.064 mV   1.0%
+sce          1.015%    7.103 mV   2.0%
+together     1.167%               3.0%
 ===========  ========  =========  ========
 
 The top's drop counts each SRAM at the specification's 5 mW (256x64) or
@@ -201,23 +202,24 @@ The power in each state comes from ``make check-power`` on six power runs:
 the full sign-off runs build/signoff/sce and build/signoff/sce_tile on the
 workload's busy window, and the runs sce_idle, sce_two_tile, sce_tile_idle
 and sce_tile_two_tile beside them, on the idle and two-tile windows
-(``-D activity=... -D window=...``), all on the layouts of release 1.1
-(runs/power.rst). The SRAM column is the specification's allowance per
+(``-D activity=... -D window=...``), all on the layouts of commit
+ea7f982 (runs/power.rst). The SRAM column is the specification's allowance per
 macro, which does not follow activity, so it is an estimate.
 
 ===========  ==============  ==========  ==================  ===================
 state        top own cells   one tile    engine std cells    SRAMs (estimate)
 ===========  ==============  ==========  ==================  ===================
-full load    3.794 mW        2.228 mW    21.619 mW           40.121 mW
-idle         2.493 mW        0.021 mW    2.662 mW            38.774 mW
-two tiles    2.637 mW        0.598 mW    7.420 mW            38.939 mW
+full load    3.574 mW        2.004 mW    19.602 mW           39.879 mW
+idle         2.480 mW        0.021 mW    2.649 mW            38.770 mW
+two tiles    2.626 mW        0.599 mW    7.415 mW            38.935 mW
 ===========  ==============  ==========  ==================  ===================
 
-The engine's standard cells therefore draw 12.31% of full load when idle
-and 34.32% with two tiles busy, against 15% and 40%. The two-tile figure
-counts all eight tiles at the busy tile's power. With tiles 2 to 7 at the
-idle tile's power it would be 3.960 mW. The sign-off of the top gives
-61.74 mW in all at full load, 57.95 mW of it in the tiles and SRAMs. In the
+The engine's standard cells therefore draw 13.51% of full load when idle
+and 37.83% with two tiles busy, against 15% and 40%. Full load is the
+workload case at three iterations a corner. The two-tile figure counts
+all eight tiles at the busy tile's power. With tiles 2 to 7 at the idle
+tile's power it would be 3.951 mW. The sign-off of the top gives
+59.49 mW in all at full load, 55.91 mW of it in the tiles and SRAMs. In the
 idle run every tile's root clock gate carries no switching power, so the
 eight gates are closed.
 
@@ -230,8 +232,8 @@ Their Liberty views exist only at the typical corner and give a 218 ps read.
 Because the kit's cells are about 1.45 times slower at SS, the SRAM paths
 are designed for a 330 ps read, and read data is registered beside each
 macro. Sign-off times their arcs with a 10% derate. With the read at 330 ps,
-``make flat-timing`` leaves +546.2 ps of setup slack on the SRAM read
-paths, and +636.4 ps with the view's own read. Every SRAM timing and power figure rests on
+``make flat-timing`` leaves +559.5 ps of setup slack on the SRAM read
+paths, and +649.7 ps with the view's own read. Every SRAM timing and power figure rests on
 these views and is an estimate.
 
 Hand-off views
@@ -286,28 +288,29 @@ the earliest and the latest register, a tile's own tree included (see
 Clocks). Each view keeps only the arcs that its mode's constraints
 leave, so the chip's analysis of a mode should read the views of that mode.
 In the top's views each tile is timed by the flow's tile view that the
-top's sign-off read; for the layout of commit 005a29d that view lacked wire
-parasitics (see Clocks). This touches
-only the scan ports, since every stream port meets the top's own
-registers.
+top's sign-off read. This touches only the scan ports, since every stream
+port meets the top's own registers.
 
 Open items
 ==========
 
-``sce_tile`` is signed off (SIGNOFF PASS, 28 checks, and so is its release
-run). ``sce`` is not: its sign-off gives SIGNOFF OPEN, with 28 checks
-passed, DRC, LVS, timing and IR among them, setup +42.1 ps and hold
-+3.7 ps at every corner and mode, and only the mutant draw open.
-Flat timing passes in all four sessions (``make flat-timing``). Open, with
-the run of each figure:
+``sce_tile`` is signed off (SIGNOFF PASS, 27 checks). ``sce`` is not:
+its sign-off gives SIGNOFF OPEN, with 28 checks passed, DRC, LVS, timing
+and IR among them (worst setup +30.0 ps and worst hold +4.3 ps over all
+corners and modes), and only the mutant draw open. Flat timing passes in
+all four sessions (``make flat-timing``). Open, with the run of each
+figure:
 
 * The top's mutant draw catches 25 of 30, against 26 (signoff/pending).
   The five survivors change no port by our reading; two of them only hold
   a tile's root clock gate open, which the idle power run would show.
-* The top's hold is +3.7 ps at the fast corner, on a scan link of the
-  top's own in the ingress FIFO, and the tiles' own hold +11.7 ps
-  (the same by flat timing): little room for a derate that the chip's
-  analysis adds beyond the specification's at the top's scan links.
+* The top's hold is +4.3 ps at the fast corner, on a scan link of the
+  top's own in the egress FIFO (``u_egress.out_cut`` into
+  ``u_egress.u_fifo.read_gray[3]``), which three threshold-voltage swaps
+  on the routed top brought from -3.8 ps; the tiles' own hold is
+  +10.7 ps (the same by flat timing): little room for a derate that the
+  chip's analysis adds beyond the specification's at the top's scan
+  links.
 * The hand-off views' check tables have not been read by a chip-level
   timer and were not compared with flat timing.
 * The SRAM timing and power are estimates, from typical-only views.

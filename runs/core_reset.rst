@@ -214,3 +214,19 @@ worst slew 310.3 ps at ``_20232_/B`` (slow). DRC (0 markers on 290 of
 63.7 ps, clock-pin slew 47.7 ps) and the constraint checks pass. Power is
 59.49 mW in the busy window. The five mutant survivors are those of the
 earlier runs. The figures are in the README and runs/power.rst.
+
+On the same layouts ``make checks`` passes (idle 13.51%, two tiles
+37.83%), and ``make flat-timing`` passes in all four sessions: hold
++4.3 ps at fast in both modes on the same link (+10.7 ps inside the
+tiles), setup +30.3 ps at slow (+37.2 ps among the top's own paths,
++35.3 ps before the NAND2 swap). ``make scan-shift`` first stopped in
+Verilator's build of the top: the swapped clock gate is an
+``ICGx1_ASAP7_75t_L``, for which ``scripts/scan_shift/icg.v`` had no
+model (the Liberty reader leaves clock gates out). The model was added,
+the same latch as the RVT cell's, since the kit's Liberty gives both the
+same statetable. ``make scan-shift`` then passed: every chain of both
+levels through the vote (the top's chain 7 now 641 flops, with the
+link-up synchronizer's two), and ``scan_mismatch[3]`` alone with tile 3's
+chain broken. ``make -j2 handoff HANDOFF_THREADS=3`` wrote both
+levels' views from the two recorded runs (the tile in 24 minutes, the
+top in 33).

@@ -150,8 +150,10 @@ had the same verdicts.
   minutes for the top on 10 on this machine (first passes 10,098 and
   5,639 faults). The top's own tree keeps the tree builder's rule and has
   not been tried without it, and the top's faults were not mapped.
-* The hand-off views (`make handoff`) were not written for these layouts;
-  those of release 1.1 belong to its layouts.
+* The hand-off views of these layouts were written by `make -j2 handoff
+  HANDOFF_THREADS=3` in the project's build, from the recorded sign-off
+  runs above (22 files a level; the tile in 24 minutes, the top in 33),
+  not in a clean checkout, and no chip-level timer has read them.
 * In the two-tile power run the root gates of the six empty tiles switch
   at 0.108 to 0.109 uW each, against 1.28 to 1.29 uW for a busy tile's
   gate, so they open for a few cycles of the window. The broadcast beats
@@ -232,10 +234,11 @@ runs `tclsh scripts/handoff.tcl LEVEL OUT_DIR` for each, which stops unless
 the database, GDS and SDC are exactly the files that the sign-off run read
 (`make selftest-handoff` shows it refusing a run of another layout). The
 integration notes are in [doc/integration.rst](doc/integration.rst).
-The views exist for release 1.1 only. In its clean run's checkout at the
-release commit, `make -j2 handoff HANDOFF_THREADS=3` wrote both levels' views, the same files byte for byte
-as `tclsh scripts/handoff.tcl` had written there before for each level
-([runs/clean_run.rst](runs/clean_run.rst)).
+For the layouts of commit ea7f982, `make -j2 handoff HANDOFF_THREADS=3`
+wrote both levels' views in the project's build. For release 1.1, in its
+clean run's checkout at the release commit, the same command wrote the
+same files byte for byte as `tclsh scripts/handoff.tcl` had written there
+before for each level ([runs/clean_run.rst](runs/clean_run.rst)).
 
 | view | files | made by |
 | --- | --- | --- |
