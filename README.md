@@ -32,7 +32,8 @@ the bench checks the ports' settling and a source that captures
 iterations a corner, and the top's ECO inserts no cell but makes three
 threshold-voltage swaps in place. The RTL is frozen at commit dbe98e7
 (see the plan's RTL freeze section). The commits after ea7f982 change
-records, documents and this file.
+records, documents, this file and the scan-shift bench's clock-gate
+models (`scripts/scan_shift/icg.v`), none of them an input of a stage.
 
 * `sce_tile` is signed off: `signoff run signoff/sce_tile.toml --record`
   gives SIGNOFF PASS with 27 checks (its tile has the same inputs as
@@ -54,7 +55,8 @@ signoff/sce_tile.toml --record` and the tile's two power runs, then
 then the checks of `make checks` (the power and IR checks once the top's
 run had ended), `make flat-timing` and `make scan-shift`. After the swaps
 of commit ea7f982 only the top's eco and GDS stages, its recorded run and
-power runs, and the checks ran again. The recorded runs stand in for
+power runs, the checks and then `make -j2 handoff HANDOFF_THREADS=3` ran
+again. The recorded runs stand in for
 `make signoff`, whose record check compares with
 [runs/signoff.csv](runs/signoff.csv), which only a recorded run of a
 layout fills. The top was routed once, at commit fd3cd11; the commits
