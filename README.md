@@ -55,8 +55,8 @@ signoff/sce_tile.toml --record` and the tile's two power runs, then
 then the checks of `make checks` (the power and IR checks once the top's
 run had ended), `make flat-timing` and `make scan-shift`. After the swaps
 of commit ea7f982 only the top's eco and GDS stages, its recorded run and
-power runs, the checks and then `make -j2 handoff HANDOFF_THREADS=3` ran
-again. The recorded runs stand in for
+power runs and the checks ran again, and then `make -j2 handoff
+HANDOFF_THREADS=3` ran. The recorded runs stand in for
 `make signoff`, whose record check compares with
 [runs/signoff.csv](runs/signoff.csv), which only a recorded run of a
 layout fills. The top was routed once, at commit fd3cd11; the commits
@@ -123,7 +123,11 @@ had the same verdicts.
   are made at commit ea7f982 and after; a new route of the top stops the
   eco stage until the list is made again for it. The ECO's hold repair
   stays off (`eco_hold_repair 0`), since its one buffer on that link was
-  routed in no session among the held wires.
+  routed in no session among the held wires. The swap list is the only
+  input of the ECO that names cells of one layout; the ECO's scripts are
+  those of both levels, and the two release settings that were tried
+  for that buffer and failed (commits 3e8371c and 3f5523c) were reverted
+  and are recorded in [runs/core_reset.rst](runs/core_reset.rst).
 * The top's mutant draw catches 25 of 30 against 26. Sign-off's proofs
   that would replace a survivor stop at fixed CPU limits that its patience
   setting does not raise, so the five survivors (two hold a root clock
