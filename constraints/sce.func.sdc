@@ -86,8 +86,8 @@ set_false_path -hold -from $reset_inputs
 
 # The assertion of a reset clears its synchronizer at once, whenever it
 # comes, and is timed through the synchronizer's clear arc, which the timer
-# leaves out unless told, under the bound above: behind core_reset_n and
-# fabric_link_reset_n it reaches only registers that it clears (or, for the
+# leaves out unless told, under the bound above: behind each internal
+# reset it reaches only registers that it clears (or, for the
 # tiles' root-gate enables, sets) and the first flop of the link-up
 # synchronizer, which scripts/reset_data.py checks on the RTL.
 set ::sta_preset_clear_arcs_enabled 1
@@ -135,8 +135,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_egress.u_fifo.entry*
 set_false_path -hold -from [get_cells u_egress.u_fifo.entry*] -to [get_clocks fabric_clk]
 
 # Core-up flag, core_clk to fabric_clk
-# A level that holds for the whole time the core is out of reset, sampled by
-# a two-flop synchronizer.
+# A level that rises once after each reset, when the core is out of reset
+# and the egress FIFO is empty, and holds until the next one, sampled by a
+# two-flop synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] \
     -to [get_cells u_core_up_sync.meta*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_core_up_sync.meta*]

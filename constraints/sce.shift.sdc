@@ -96,8 +96,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_egress.u_fifo.entry*
 set_false_path -hold -from [get_cells u_egress.u_fifo.entry*] -to [get_clocks fabric_clk]
 
 # Core-up flag, core_clk to fabric_clk
-# A level that holds for the whole time the core is out of reset, sampled by
-# a two-flop synchronizer.
+# A level that rises once after each reset, when the core is out of reset
+# and the egress FIFO is empty, and holds until the next one, sampled by a
+# two-flop synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] \
     -to [get_cells u_core_up_sync.meta*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_core_up_sync.meta*]

@@ -131,37 +131,45 @@ event                    behaviour at the ports
 fabric reset asserted    ``s_axis_tready`` and ``m_axis_tvalid`` low at once
 core reset alone         ``s_axis_tready`` and the egress output stage see it through
 asserted                 a ``fabric_clk`` synchronizer and change only at
-                         ``fabric_clk`` edges. Sampled at rising edges,
-                         ``s_axis_tready`` may still be high at the first two edges
-                         after the assertion (three, if the synchronizer's first
-                         flop resolves late) and is low from the next. Beats taken
-                         at those edges belong to the packet that the reset cuts;
-                         a packet that starts there is cut with it. The output
-                         stage may load one more word at the first edge.
-                         ``m_axis_tvalid`` is otherwise low (except as below)
+                         ``fabric_clk`` edges. The pin reaches the synchronizer up
+                         to 1,000 ps after it falls, so a pin that falls less than
+                         that before an edge is seen at the next one. Counted from
+                         the pin's fall and sampled at rising edges,
+                         ``s_axis_tready`` may still be high at the first three
+                         edges (four, if the synchronizer's first flop resolves
+                         late) and is low from the next. Beats taken at those
+                         edges belong to the packet that the reset cuts; a packet
+                         that starts there is cut with it. At the same edges the
+                         output stage may still load words, each the next word of
+                         the output in order. ``m_axis_tvalid`` is otherwise low
+                         (except as below)
 fabric reset             the whole engine is cleared, including packet state at both
-                         ports; frames and packets in flight are lost
-core reset alone         the core, the tiles and both FIFOs are cleared; the fabric
-                         side keeps its packet state
+                         ports and both FIFOs; frames and packets in flight are lost
+core reset alone         the core, the tiles and the ingress FIFO are cleared; the
+                         egress FIFO and the fabric side keep their state, and the
+                         egress FIFO is emptied while the reset acts, so nothing of
+                         the frames in flight comes out but the words above and the
+                         ``CUT`` trailer below
 ingress packet cut by a  after the reset ends, the rest of that packet is accepted
 core reset alone         and dropped through ``tlast``
-egress frame open when   the beat on offer after the first ``fabric_clk`` edge that
-a core reset alone       follows the assertion stays offered until taken; then a
-starts                   trailer with only ``CUT`` set and zero counts follows with
+egress frame open when   the beat on offer after the last edge at which the output
+a core reset alone       stage may load stays offered until taken; then a trailer
+starts                   with only ``CUT`` set and zero counts follows with
                          ``tlast``. A held trailer ends its frame, and no ``CUT``
                          trailer follows it.
 after any reset          sampled at rising ``fabric_clk`` edges, ``s_axis_tready`` is
-                         low at the first two edges after the later release and
-                         high by the 64th; the configuration must be loaded again;
-                         the next beat of a new packet is accepted in the first
-                         cycle that ``s_axis_tready`` is high
+                         low at the first two edges after the later release, other
+                         than the edges after a core reset alone's assertion given
+                         above, and high by the 64th; the configuration must be
+                         loaded again; the next beat of a new packet is accepted in
+                         the first cycle that ``s_axis_tready`` is high
 =======================  ============================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset,
 except for the beats taken at the first edges of a core reset alone, which
-go to the cut packet, and the held egress beat and its ``CUT`` trailer,
-which come from the fabric-side output stage that the core reset does not
-clear.
+go to the cut packet, and the egress words loaded at those edges, the held
+egress beat and its ``CUT`` trailer, which come from the egress FIFO and
+the fabric-side output stage, which the core reset does not clear.
 
 Test
 ====

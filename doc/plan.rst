@@ -517,38 +517,58 @@ Resets
 and released through two-flop synchronizers (``sce_reset_sync``) in each
 domain.
 
-* Either reset resets all core logic, the tiles, and both halves of both
-  FIFOs. A fabric reset alone must also clear the core, or the parser would
-  append the shots of a new frame to a half-received one, and the collector
-  would resume an older frame's output.
-* The ingress port's packet state and the egress output stage are in
-  ``fabric_clk`` and are cleared only by ``fabric_rst_n``.
+* Either reset resets all core logic, the tiles, and both halves of the
+  ingress FIFO. A fabric reset alone must also clear the core, or the parser
+  would append the shots of a new frame to a half-received one, and the
+  collector would resume an older frame's output.
+* The ingress port's packet state, the egress output stage and both halves
+  of the egress FIFO are cleared only by ``fabric_rst_n``: on ``fabric_clk``
+  through ``u_fabric_port_reset`` and, for the FIFO's write side, on
+  ``core_clk`` through ``u_core_port_reset``.
 * The fabric-side port state, ``s_axis_tready`` and the egress pops see the
   link only through a two-flop synchronizer on ``fabric_clk``
   (``u_link_up_sync``), so a core reset alone reaches them at ``fabric_clk``
   edges, from registered state. No flop takes a reset's assertion as data
-  unless that reset also clears it or it passes such a synchronizer.
+  unless that reset also clears it or it passes such a synchronizer. A
+  reset's assertion may reach two registers on either side of an edge, so
+  a register with a reset of its own that a core reset alone does not clear
+  reads no state that the core reset reaches, before the synchronized
+  shut-off, unless a partly cleared value there can only decide whether one
+  beat is taken, which both sides of the port see alike. The egress FIFO is
+  therefore out of the core reset alone.
+* The reset pins reach the synchronizers up to 1,000 ps after they fall, so
+  edges are counted from the pin's fall: a pin that falls less than that
+  before an edge is seen at the next one.
 * ``s_axis_tready`` is low while either reset is active, except that after a
-  core reset alone it may still be high at the first two rising
-  ``fabric_clk`` edges (three, if the synchronizer's first flop resolves
-  late). Beats taken at those edges meet the FIFO's write side in reset and
-  belong to the packet that the reset cuts. If a core reset alone cuts an
-  incoming packet, the port accepts and drops the rest of that packet
-  through ``tlast`` once the reset ends, so the remainder is not read as a
-  new packet. The fabric reset, which the source shares, drops
-  ``s_axis_tready`` at once.
+  core reset alone it may still be high at the first three rising
+  ``fabric_clk`` edges after the pin falls (four, if the synchronizer's
+  first flop resolves late). Beats taken at those edges meet the ingress
+  FIFO's write side in reset and belong to the packet that the reset cuts. If a
+  core reset alone cuts an incoming packet, the port accepts and drops the
+  rest of that packet through ``tlast`` once the reset ends, so the
+  remainder is not read as a new packet. The fabric reset, which the source
+  shares, drops ``s_axis_tready`` at once.
 * ``m_axis_tvalid`` is low while either reset is active, with one exception.
-  The output stage may load one more word at the first ``fabric_clk`` edge
-  after a core reset alone's assertion, and the beat on offer after that
-  edge stays offered until it is taken, as AXI4-Stream requires. If a
-  frame's output was open when the reset started, the port then ends it with
-  a trailer that carries only ``CUT`` (``tdata`` 0x0040_0000_0000_0000),
-  whether or not a beat was on offer. A held trailer ends its frame, and no
-  ``CUT`` trailer follows it.
+  At the same edges as ``s_axis_tready`` the output stage may still pop the
+  egress FIFO, whose words are then the next of the output in order: the
+  words in the FIFO, and those that the core side pushes at its first two
+  edges after the assertion, come from pipeline slots and data registers
+  loaded before it. The beat on offer after the last of those edges stays
+  offered until it is taken, as AXI4-Stream requires. If a frame's output
+  was open when the reset started, the port then ends it with a trailer
+  that carries only ``CUT`` (``tdata`` 0x0040_0000_0000_0000), whether or
+  not a beat was on offer. A held trailer ends its frame, and no ``CUT``
+  trailer follows it.
+* While the synchronized link is down, the egress FIFO's read side steps
+  its pointer one entry an edge until the FIFO is empty, so the write
+  side's synchronizer sees one Gray step at a time, and ``core_up`` rises
+  only once the write side sees the FIFO empty. No word from before the
+  reset is offered after it.
 * Both ports open only once the core side reports that it is out of reset,
   through a synchronizer. Sampled at rising ``fabric_clk`` edges,
-  ``s_axis_tready`` is low at the first two edges after the later release
-  and high by the 64th.
+  ``s_axis_tready`` is low at the first two edges after the later release,
+  other than the edges after a core reset alone's assertion above, and high
+  by the 64th.
 * Packets in flight when a reset starts are lost. The configuration must be
   loaded again after any reset.
 

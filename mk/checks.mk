@@ -15,7 +15,9 @@ SIGNOFF_RUNS ?= build/signoff
 checks: check-reset-data check-four-state check-gated-flops check-slvt check-channels check-utilization check-power check-ir
 
 # No register takes a reset's assertion as data unless that reset clears it
-# or the assertion passes a synchronizer (RTL, read by Yosys)
+# or the assertion passes a synchronizer, and no register with a reset of
+# its own that a pin's fall leaves uncleared reads, at the next edge, state
+# that the fall reaches (RTL, read by Yosys)
 check-reset-data:
 	$(PYTHON) scripts/reset_data.py --out $(CHECK_DIR)/reset_data
 
@@ -78,6 +80,13 @@ selftest-reset-data:
 	    > $(SELFTEST_DIR)/reset_data_link.log 2>&1
 	grep -q "RESET-DATA FAIL u_ingress.in_packet takes fabric_link_reset_n as data" $(SELFTEST_DIR)/reset_data_link.log
 	grep -h "RESET-DATA FAIL" $(SELFTEST_DIR)/reset_data_link.log | head -n 3
+	! $(PYTHON) scripts/reset_data.py --out $(SELFTEST_DIR)/reset_data_read_side \
+	    --replace rtl/sce.sv=$(CASES)/reset_data/sce_read_side_in_core_reset.sv \
+	    --replace rtl/sce_egress.sv=$(CASES)/reset_data/sce_egress_read_side_in_core_reset.sv \
+	    > $(SELFTEST_DIR)/reset_data_read_side.log 2>&1
+	grep -q "RESET-DATA FAIL u_egress.out_valid reads u_egress.u_fifo.read_gray, which a fall of core_rst_n" \
+	    $(SELFTEST_DIR)/reset_data_read_side.log
+	grep -h "RESET-DATA FAIL u_egress.out_valid" $(SELFTEST_DIR)/reset_data_read_side.log
 
 selftest-four-state:
 	mkdir -p $(SELFTEST_DIR)

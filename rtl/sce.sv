@@ -30,7 +30,9 @@ module sce (
   logic              core_reset_n;
   logic              fabric_port_reset_n;
   logic              fabric_link_reset_n;
+  logic              core_port_reset_n;
   logic              core_up;
+  logic              egress_drained;
   logic              core_up_synced;
   logic              link_up;
 
@@ -114,8 +116,9 @@ module sce (
   logic [7:0][3:0]   tile_scan_out;
 
   // resets
-  // Either reset pin clears the whole core and both FIFOs. The port state on
-  // fabric_clk follows fabric_rst_n alone.
+  // Either reset pin clears the whole core and the ingress FIFO. The port
+  // state on fabric_clk, the egress FIFO and its write side on core_clk
+  // follow fabric_rst_n alone.
   sce_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n & fabric_rst_n),
@@ -137,11 +140,20 @@ module sce (
     .rst_n_out (fabric_link_reset_n)
   );
 
-  // The ports open only once the core side is out of reset too.
+  sce_reset_sync u_core_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (fabric_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_port_reset_n)
+  );
+
+  // The ports open only once the core side is out of reset too, and after a
+  // core reset alone only once the egress FIFO's write side sees that the
+  // read side has emptied it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       core_up <= 1'b0;
-    end else begin
+    end else if (egress_drained) begin
       core_up <= 1'b1;
     end
   end
@@ -155,9 +167,10 @@ module sce (
 
   // The fabric-side port state, s_axis_tready and the egress pops see the link
   // only through this synchronizer, so a core reset's assertion reaches them
-  // at fabric_clk edges alone, from registered state: s_axis_tready falls at
-  // the second rising fabric_clk edge after it (the third, if the first flop
-  // resolves late), and the beats taken at those edges go to the cut packet.
+  // at fabric_clk edges alone, from registered state: s_axis_tready and the
+  // egress pops stop at the second rising fabric_clk edge after it (the
+  // third, if the first flop resolves late), and the beats taken at those
+  // edges go to the cut packet.
   sce_sync u_link_up_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_port_reset_n),
@@ -348,9 +361,10 @@ module sce (
     .trailer_push      (trailer_push),
     .trailer_address   (trailer_address),
     .trailer_space     (trailer_space),
+    .fifo_write_rst_n  (core_port_reset_n),
+    .drained           (egress_drained),
     .fabric_clk        (fabric_clk),
     .fabric_port_rst_n (fabric_port_reset_n),
-    .fabric_link_rst_n (fabric_link_reset_n),
     .link_up           (link_up),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tuser      (m_axis_tuser),

@@ -3,11 +3,18 @@
 // Egress reads the output ring behind the collector and passes each word with
 // its trailer mark through an asynchronous FIFO to the fabric-side output
 // stage. The ring address of every trailer comes from a short queue that the
-// collector fills. The output stage is cleared only by the fabric reset, and it
-// sees a core reset only through the registered link_up, so it changes at
-// fabric_clk edges alone. It may still load one word at the first edge after a
-// core reset's assertion, from the FIFO's state before it; the beat on offer
-// after that edge stays offered until taken, and a packet that the core reset
+// collector fills.
+//
+// The FIFO and the output stage are cleared only by the fabric reset. A core
+// reset alone reaches the fabric side only through the registered link_up,
+// so the output stage reads only whole state and changes at fabric_clk edges
+// alone. Until link_up falls it may pop at the first two edges after the
+// assertion (three, if the synchronizer's first flop resolves late), and
+// those are the next words of the output in order. While link_up is low the
+// read side empties the FIFO one entry an edge, and the core side waits
+// until it sees the FIFO empty (drained) before it reports itself up, so no
+// word from before the reset is offered after it. The beat on offer after
+// the last pop stays offered until taken, and a packet that the core reset
 // left open is then closed with a trailer carrying CUT.
 
 module sce_egress (
@@ -25,9 +32,11 @@ module sce_egress (
   input  logic [8:0]   trailer_address,
   output logic         trailer_space,
 
+  input  logic         fifo_write_rst_n,
+  output logic         drained,
+
   input  logic         fabric_clk,
   input  logic         fabric_port_rst_n,
-  input  logic         fabric_link_rst_n,
   input  logic         link_up,
 
   output logic [63:0]  m_axis_tdata,
@@ -62,6 +71,7 @@ module sce_egress (
   // output stage
   logic        fifo_empty;
   logic        fifo_pop;
+  logic        fifo_flush;
   logic [64:0] fifo_data;
   logic        out_valid;
   logic [63:0] out_data;
@@ -144,25 +154,33 @@ module sce_egress (
     end
   end
 
+  // The words that the core side pushes after a core reset's assertion, at
+  // its first two core_clk edges, come from pipeline slots and data registers
+  // loaded before it, so they too are the next words in order.
   sce_async_fifo #(.WIDTH(65)) u_fifo (
     .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
+    .write_rst_n (fifo_write_rst_n),
     .push        (stage3_valid),
     .push_data   ({stage3_trailer, read_data}),
     .full        (fifo_full),
     .write_used  (fifo_used),
     .read_clk    (fabric_clk),
-    .read_rst_n  (fabric_link_rst_n),
-    .pop         (fifo_pop),
+    .read_rst_n  (fabric_port_rst_n),
+    .pop         (fifo_pop || fifo_flush),
     .pop_data    (fifo_data),
     .empty       (fifo_empty)
   );
+
+  // The read pointer steps one entry an edge, so the write side's view of it
+  // stays one Gray step at a time.
+  assign drained = fifo_used == 4'd0;
 
   // output stage
   assign transfer = m_axis_tvalid && m_axis_tready;
   assign open_after = transfer ? !out_trailer : packet_open;
   assign send_cut = link_up && cut_pending && (!out_valid || transfer) && open_after;
   assign fifo_pop = link_up && !cut_pending && !fifo_empty && (!out_valid || transfer);
+  assign fifo_flush = !link_up && !fifo_empty;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_port_rst_n) begin

@@ -1,17 +1,35 @@
 #!/usr/bin/env python3
 """Reset assertion as data: no register of sce takes a reset's assertion
-unless that reset clears it or the assertion passes a synchronizer.
+unless that reset clears it or the assertion passes a synchronizer, and no
+register reads, before a synchronized shut-off, state that a reset pin's
+assertion reaches and that the pin does not clear in the register itself.
 
 The RTL is read by Yosys (read_slang, the tile as a black box, processes
-turned into registers and multiplexers, flattened) and written as JSON. For
-each internal reset (the three synchronizers' outputs) the check walks back
-from every register's and memory write port's inputs through the
-combinational cells and lists those that the reset reaches. It then
-evaluates each such register's next value with that reset at 0 and every
-other signal unknown, in three-valued logic. A register whose next value is
-then a constant is cleared (or set) by the reset. The first flop of a
-two-flop synchronizer may take it as data. Anything else fails, except the
-storage listed in ALLOWED with its reason.
+turned into registers and multiplexers, flattened) and written as JSON. The
+internal resets are the outputs of the reset synchronizers (sce_reset_sync),
+and each is asserted by the reset pins in the cone of its input.
+
+First rule. For each internal reset the check walks back from every
+register's and memory write port's inputs through the combinational cells
+and lists those that the reset reaches. It then evaluates each such
+register's next value with that reset at 0, with the resets that every pin
+asserting it asserts too, and every other signal unknown, in three-valued
+logic. A register whose next value is then a constant is cleared (or set)
+by the reset. The first flop of a two-flop synchronizer may take it as
+data. Anything else fails, except the storage listed in ALLOWED with its
+reason.
+
+Second rule. A reset's assertion is asynchronous to the clocks, so at the
+first edge after it the registers that it reaches may be partly cleared. A
+register that has a reset of its own, and that a pin's fall does not clear,
+must not read at the next edge a register that the fall reaches, since it
+could then load a value made of half-cleared state. For each reset pin the
+check lists the registers with a reset that the pin's fall leaves
+uncleared (evaluated as above, with every internal reset of the pin at 0),
+and the registers that feed each through combinational cells. A feeding
+register that an internal reset of the pin reaches fails the pair, unless
+it is the first flop of a synchronizer (the reader is then its second), or
+the pair is listed in ALLOWED_READS with its reason.
 """
 
 import argparse
@@ -21,16 +39,7 @@ import subprocess
 import sys
 
 TIMEOUT_S = 600
-RESETS = ["core_reset_n", "fabric_link_reset_n", "fabric_port_reset_n"]
-
-# The internal resets that the same pin asserts with each one, at the same
-# instant: fabric_rst_n asserts all three, core_rst_n the first two. A
-# register that one of these clears may take the others as data.
-COMPANIONS = {
-    "core_reset_n": ["fabric_link_reset_n"],
-    "fabric_link_reset_n": ["core_reset_n"],
-    "fabric_port_reset_n": ["core_reset_n", "fabric_link_reset_n"],
-}
+RESET_SYNC = "sce_reset_sync"
 
 # Stand-ins for the kit's clock gate and the SRAMs, whose insides hold no
 # reset; only their ports matter here.
@@ -45,6 +54,25 @@ ALLOWED = {
     ("u_egress.out_data", "fabric_port_reset_n"):
         "the egress data register: the fabric reset drops m_axis_tvalid and so the pop's transfer "
         "term at once, and the same pin clears out_valid, so out_data is loaded again before it is offered",
+}
+
+# Registers with a reset of their own that read, at the first edge after a
+# pin's fall, state that the fall reaches. (register, pin): reason
+ALLOWED_READS = {
+    ("u_ingress.in_packet", "core_rst_n"):
+        "the ingress port state reads the FIFO's full flag only through the decision whether a beat is "
+        "taken at those edges; the source sees the same s_axis_tready, and a beat taken goes to the cut "
+        "packet, since the FIFO's write side is in reset at the next edge and keeps no entry of it",
+    ("u_ingress.dropping", "core_rst_n"):
+        "as u_ingress.in_packet: the full flag only decides whether a beat at those edges is taken, and "
+        "either way the beat belongs to the cut packet",
+    ("u_egress.u_fifo.write_pointer", "core_rst_n"):
+        "the egress FIFO's write side reads the one valid flop of the last read stage: a push at the "
+        "second core_clk edge after the fall is the slot that the stage held, whose word and trailer mark "
+        "were loaded before the fall, so it is the next word in order; the read side empties the FIFO "
+        "while link_up is low and core_up waits until the write side sees it empty",
+    ("u_egress.u_fifo.write_gray", "core_rst_n"):
+        "as u_egress.u_fifo.write_pointer: the same push flag, one flop, moves both",
 }
 
 SEQUENTIAL = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
@@ -127,8 +155,9 @@ class Design:
     def is_source(self, cell):
         return cell["type"] in SEQUENTIAL or not cell["type"].startswith("$")
 
-    def reaching(self, bits, targets):
-        """The targets among the nets that reach bits through combinational cells."""
+    def reaching(self, bits, targets, sources=None):
+        """The targets among the nets that reach bits through combinational
+        cells; the source cells met on the way go into sources."""
         found = set()
         seen = set()
         stack = [bit for bit in bits if isinstance(bit, int)]
@@ -145,6 +174,8 @@ class Design:
                 continue
             cell = self.cells[entry[0]]
             if self.is_source(cell):
+                if sources is not None:
+                    sources.add(entry[0])
                 continue
             for port, port_bits in cell["connections"].items():
                 if cell["port_directions"].get(port) == "input":
@@ -257,13 +288,20 @@ def main():
         replacements[old] = new
 
     design = Design(read_design(replacements, args.out))
-    targets = {}
-    for reset in RESETS:
-        net = design.module["netnames"].get(reset)
-        if net is None or len(net["bits"]) != 1 or not isinstance(net["bits"][0], int):
-            fail(f"no single-bit net {reset} in the flattened design")
-        targets[net["bits"][0]] = reset
+    targets, pins_of = internal_resets(design)
     reset_bits = {name: bit for bit, name in targets.items()}
+    pins = sorted({pin for pin_set in pins_of.values() for pin in pin_set})
+    # The internal resets that each pin asserts, and with each reset those
+    # that every pin asserting it asserts at the same instant
+    by_pin = {pin: sorted(reset for reset, pin_set in pins_of.items() if pin in pin_set) for pin in pins}
+    companions = {}
+    for reset, pin_set in pins_of.items():
+        common = set.intersection(*(set(by_pin[pin]) for pin in pin_set))
+        companions[reset] = sorted(common - {reset})
+    with open(os.path.join(args.out, "resets.txt"), "w") as handle:
+        for reset in sorted(pins_of):
+            handle.write(f"{reset:22s} from {', '.join(sorted(pins_of[reset]))}; "
+                         f"with {', '.join(companions[reset]) or 'none'}\n")
 
     checked = 0
     cleared = 0
@@ -289,7 +327,7 @@ def main():
             report.append(f"FAIL          {reset:20s} {label}")
 
     def asserted(reset):
-        return [reset_bits[reset]] + [reset_bits[other] for other in COMPANIONS[reset]]
+        return [reset_bits[reset]] + [reset_bits[other] for other in companions[reset]]
 
     def inputs_of(cell):
         return [b for port, bits in cell["connections"].items()
@@ -297,6 +335,7 @@ def main():
                 for b in bits]
 
     memories = {}
+    registers = {}
     for name in sorted(design.cells):
         cell = design.cells[name]
         kind = cell["type"]
@@ -306,15 +345,57 @@ def main():
         if kind in ("$memwr_v2", "$memwr"):
             memories.setdefault(cell["parameters"].get("MEMID", name).lstrip("\\"), []).append(cell)
             continue
-        if kind == "$aldff" and label_of_sync(design, connections):
+        if kind in ("$adff", "$aldff") and label_of_sync(design, connections):
             continue
         if kind != "$dff":
             fail(f"register {name} of kind {kind} is not handled")
-        reached = design.reaching(inputs_of(cell), targets)
+        sources = set()
+        reached = design.reaching(inputs_of(cell), targets, sources)
         label = design.name(connections["Q"][0]).split("[")[0]
+        own = set()
         for reset in sorted(reached):
             values = design.next_values(asserted(reset), connections["D"])
-            judge(label, reset, all(v in "01" for v in values), label.endswith(".meta"))
+            is_cleared = all(v in "01" for v in values)
+            if is_cleared:
+                own.add(reset)
+            judge(label, reset, is_cleared, label.endswith(".meta"))
+        registers[name] = {"label": label, "reached": reached, "own": own, "sources": sources}
+
+    # Second rule: reads of state that a pin's fall reaches, by registers
+    # with a reset that the fall leaves uncleared
+    read_checked = 0
+    read_allowed = []
+    for pin in pins:
+        fallen = set(by_pin[pin])
+        for name, register in sorted(registers.items(), key=lambda item: item[1]["label"]):
+            label = register["label"]
+            if not register["own"] or label.endswith(".meta"):
+                continue
+            values = design.next_values([reset_bits[reset] for reset in fallen],
+                                        design.cells[name]["connections"]["D"])
+            if all(v in "01" for v in values):
+                continue
+            read_checked += 1
+            for source in sorted(register["sources"]):
+                feeding = registers.get(source)
+                if feeding is None or feeding["label"].endswith(".meta"):
+                    continue
+                through = sorted(feeding["reached"] & fallen)
+                if not through:
+                    continue
+                text = (f"{label} reads {feeding['label']}, which a fall of {pin} reaches through "
+                        f"{', '.join(through)}, and {pin} does not clear {label}")
+                if (label, pin) in ALLOWED_READS:
+                    read_allowed.append(f"{text}: {ALLOWED_READS[(label, pin)]}")
+                    report.append(f"read allowed  {pin:20s} {label} <- {feeding['label']}")
+                else:
+                    failures.append(text)
+                    report.append(f"read FAIL     {pin:20s} {label} <- {feeding['label']}")
+    unused = sorted(key for key in ALLOWED_READS
+                    if not any(line.startswith(f"{key[0]} reads ") and f"a fall of {key[1]} " in line
+                               for line in read_allowed))
+    for label, pin in unused:
+        failures.append(f"ALLOWED_READS lists {label} against {pin}, which reads no such state")
 
     # A memory is cleared when, with the reset asserted, each write port is
     # either closed or writes a constant word at a constant address, and
@@ -343,14 +424,53 @@ def main():
         handle.write("\n".join(report) + "\n")
     if checked == 0:
         fail("no register is reached by any reset, so the reading is wrong")
+    if read_checked == 0:
+        fail("no register with a reset is left uncleared by any pin's fall, so the reading is wrong")
     for line in allowed:
         print(f"allowed: {line}")
+    for line in sorted(set(read_allowed)):
+        print(f"allowed read: {line}")
     for line in sorted(set(failures)):
         print(f"RESET-DATA FAIL {line}")
     if failures:
         sys.exit(1)
     print(f"RESET-DATA PASS {checked} register and reset pairs: {cleared} cleared, "
-          f"{synchronizers} synchronizer inputs, {len(allowed)} allowed storage")
+          f"{synchronizers} synchronizer inputs, {len(allowed)} allowed storage; "
+          f"{read_checked} registers left uncleared by a pin's fall, {len(set(read_allowed))} allowed reads")
+
+
+def internal_resets(design):
+    """The reset synchronizers' outputs, by their top-level names, and for
+    each the reset pins in the cone of its input."""
+    netnames = design.module["netnames"]
+    ports = design.module.get("ports", {})
+    pin_bits = {}
+    for port, info in ports.items():
+        if info.get("direction") == "input":
+            for bit in info["bits"]:
+                if isinstance(bit, int):
+                    pin_bits[bit] = port
+    instances = sorted(name[:-len(".rst_n_out")] for name in netnames
+                       if name.endswith(".rst_n_out") and f"{name[:-len('.rst_n_out')]}.rst_n_in" in netnames)
+    if not instances:
+        fail(f"no {RESET_SYNC} instance found in the flattened design")
+    targets = {}
+    pins_of = {}
+    for instance in instances:
+        out_bits = netnames[f"{instance}.rst_n_out"]["bits"]
+        in_bits = netnames[f"{instance}.rst_n_in"]["bits"]
+        if len(out_bits) != 1 or not isinstance(out_bits[0], int) or len(in_bits) != 1:
+            fail(f"{instance} has no single-bit reset output and input")
+        names = [n for n in design.names.get(out_bits[0], []) if "." not in n]
+        if not names:
+            fail(f"the output of {instance} has no top-level net name")
+        reset = sorted(names, key=lambda n: (len(n), n))[0]
+        pins = design.reaching(in_bits, pin_bits)
+        if not pins:
+            fail(f"no reset pin reaches the input of {instance}")
+        targets[out_bits[0]] = reset
+        pins_of[reset] = set(pins)
+    return targets, pins_of
 
 
 def memory_words(design, label):

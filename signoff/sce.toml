@@ -53,7 +53,7 @@ reason = "Gray-coded pointers of the two asynchronous FIFOs, each through a two-
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_core_reset.stage", "u_fabric_link_reset.stage", "u_fabric_port_reset.stage"]
+to = ["u_core_reset.stage", "u_fabric_link_reset.stage", "u_fabric_port_reset.stage", "u_core_port_reset.stage"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain"
 

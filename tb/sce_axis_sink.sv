@@ -44,12 +44,15 @@ module sce_axis_sink
   logic fabric_reset_fell = 1'b0;
 
   // The output stage sees a core reset alone only at fabric_clk edges, so it
-  // may load one more word at the first edge after the pin falls. That word
-  // is the case's next one, and it is then the held beat.
+  // may still load words at the first three edges after the pin falls (the
+  // pin reaches the synchronizers up to 1 ns after it falls). Each is the
+  // case's next word in order, and the last one loaded is the held beat.
+  localparam int LOAD_EDGES = 3;
   logic core_alone_fell = 1'b0;
   int core_alone_edges = 0;
-  logic next_known = 1'b0;
-  logic [66:0] next_word = '0;
+  logic [66:0] next_words [LOAD_EDGES];
+  int next_known = 0;
+  int next_loaded = 0;
 
   // Results of the current case and of the run
   int frames = 0;
@@ -61,9 +64,13 @@ module sce_axis_sink
   int jobs_total = 0;
   int added_total = 0;
   int held_beats = 0;
+  int loaded_at [LOAD_EDGES];
   int cut_trailers = 0;
 
-  initial tready = 1'b1;
+  initial begin
+    tready = 1'b1;
+    foreach (loaded_at[k]) loaded_at[k] = 0;
+  end
 
   task automatic load(input string name);
     string path;
@@ -107,8 +114,15 @@ module sce_axis_sink
   task automatic core_reset(input logic offered);
     int next_index;
     next_index = offered ? index + 1 : index;
-    next_known = next_index < words;
-    next_word = next_known ? expected[next_index][66:0] : '0;
+    next_known = 0;
+    next_loaded = 0;
+    for (int k = 0; k < LOAD_EDGES; k++) begin
+      next_words[k] = '0;
+      if (next_index + k < words) begin
+        next_words[k] = expected[next_index + k][66:0];
+        next_known = k + 1;
+      end
+    end
     if (offered) begin
       held_word = {tuser, tlast, tdata};
       if (index >= words || held_word !== expected[index][66:0]) begin
@@ -205,23 +219,28 @@ module sce_axis_sink
     in_reset = !core_rst_n || !fabric_rst_n || reset_fell;
     fabric_in_reset = !fabric_rst_n || fabric_reset_fell;
 
-    // Second edge after a core reset alone fell: a word loaded at the first
-    if (armed && core_alone_edges == 1 && tvalid && !fabric_in_reset &&
-        !(allowance == ALLOW_HELD && word === held_word)) begin
-      if (!next_known || word !== next_word) begin
-        bench_fail($sformatf("word loaded at the first edge of a core reset: %s, expected %s", word_text(word),
-                             next_known ? word_text(next_word) : "none"));
-      end
-      held_word = word;
-      allowance = ALLOW_HELD;
-      held_beats++;
-    end
+    // Edges since a core reset alone fell, 1 at the first
     if (core_alone_fell) begin
       core_alone_edges = 1;
     end else if (core_alone_edges > 0 && core_alone_edges < 1000000) begin
       core_alone_edges++;
     end
     core_alone_fell = 1'b0;
+
+    // A word loaded at one of the first edges after a core reset alone fell,
+    // seen at the next edge: any beat on offer that is not the held one
+    if (armed && core_alone_edges >= 2 && core_alone_edges <= LOAD_EDGES + 1 && tvalid && !fabric_in_reset &&
+        !(allowance == ALLOW_HELD && word === held_word)) begin
+      if (next_loaded >= next_known || word !== next_words[next_loaded]) begin
+        bench_fail($sformatf("word loaded at edge %0d of a core reset: %s, expected %s", core_alone_edges - 1,
+                             word_text(word), next_loaded < next_known ? word_text(next_words[next_loaded]) : "none"));
+      end
+      next_loaded++;
+      loaded_at[core_alone_edges - 2]++;
+      held_word = word;
+      allowance = ALLOW_HELD;
+      held_beats++;
+    end
 
     // Nothing offered in reset but the held beat and its trailer
     if (armed && tvalid && in_reset) begin

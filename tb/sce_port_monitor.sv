@@ -23,9 +23,10 @@ module sce_port_monitor
   localparam int RELEASE_EDGES = 2;
 
   // A core reset alone reaches s_axis_tready through a fabric_clk
-  // synchronizer, so it may still be high at the first two edges after the
-  // pin falls, and must be low from the third.
-  localparam int ASSERT_EDGES = 2;
+  // synchronizer, up to 1 ns after the pin falls, so it may still be high at
+  // the first three edges after the pin falls, and must be low from the
+  // fourth.
+  localparam int ASSERT_EDGES = 3;
 
   // The port budgets: s_axis_tready settled 900 ps before each edge, the
   // egress outputs 1,000 ps, except when the fabric reset, which the

@@ -11,6 +11,9 @@ module sce_tb;
   localparam int SWEEP_STEPS = 12;
   localparam realtime SWEEP_STEP_NS = 0.5;
   localparam int FIRST_READY_LIMIT = 64;
+  // With egress stalled, a reset step waits this long after the first
+  // offered word, so that the egress FIFO is full behind the held beat
+  localparam int HOLD_FILL_CYCLES = 300;
   localparam int IDLE_CYCLES = 4000;
 
   // A source that captures s_axis_tready 850 ps before its edge, inside the
@@ -372,6 +375,7 @@ module sce_tb;
         do begin
           @(negedge fabric_clk);
         end while (!m_axis_tvalid);
+        repeat (HOLD_FILL_CYCLES) @(negedge fabric_clk);
       end else begin
         target = $urandom_range(u_source.beats - 2 < 1500 ? u_source.beats - 2 : 1500, 4);
         wait (u_source.accepted_case >= target);
@@ -415,7 +419,7 @@ module sce_tb;
       fabric_rst_n = 1'b1;
       release_ns = $realtime;
 
-      // After a core reset alone the port may take beats at the first two
+      // After a core reset alone the port may take beats at the first three
       // edges, which go to the cut packet, so a new packet waits for the
       // release. Those beats may also have ended the cut packet.
       tail_started = !core_alone;
@@ -449,6 +453,8 @@ module sce_tb;
     $display("resets: %0d ingress packets cut and dropped, %0d egress beats held, %0d CUT trailers",
              cut_packets, u_sink.held_beats, u_sink.cut_trailers);
     $display("resets: s_axis_tready first high %0d to %0d fabric edges after release", ready_min, ready_max);
+    $display("resets: egress words loaded at the first three edges after the fall: %0d, %0d, %0d",
+             u_sink.loaded_at[0], u_sink.loaded_at[1], u_sink.loaded_at[2]);
     if (in_flight < 8) begin
       bench_fail("fewer than 8 resets met a beat entering the ingress FIFO");
     end

@@ -121,29 +121,13 @@ set eco_hold_margin_ps 1
 # inserts (on the scan link from u_egress.out_cut to the SI pin of
 # u_egress.u_fifo.read_gray[3], 3.8 ps short at fast) was routed in no
 # session among the held wires, at margins of 1, 2, 3 and 5 ps
-# (runs/core_reset.rst). The ECO therefore inserts nothing on this layout;
-# the swaps below mend that link in place.
+# (runs/core_reset.rst). The ECO therefore inserted nothing on that
+# layout, and three threshold-voltage swaps mended the link in place
+# (commit ea7f982).
 set eco_hold_repair 0
 # Threshold-voltage swaps on the routed top (flow/lib/vt_swap.tcl), made
-# by the eco stage before fill: instance, present master, new master. The
-# masters of each pair share their abstract, so no wire changes. Measured
-# on the routed top of commit fd3cd11 with sign-off's parasitics and
-# constraints, one corner a session:
-# - The scan link from u_egress.out_cut to the SI pin of
-#   u_egress.u_fifo.read_gray[3] missed hold by 3.76 ps at fast. Its launch
-#   clock's last buffer in RVT launches it (and the other eight flops on
-#   that buffer) later, +5.4 ps; the capture side's clock gate in LVT
-#   clocks it earlier, +2.7 ps. Together +4.31 ps at fast in both modes;
-#   the worst hold of the top is then this link's. The top's worst setup
-#   stays 30.0 ps at slow in func and 187.0 ps in shift, on other paths.
-# - _20161_ (a NAND2x1 driving 19.9 fF) gave 329.6 ps of slew at slow on
-#   _20162_/B, over the 320 ps limit; in LVT it gives 275.2 ps. The top's
-#   next worst pin is then 310.3 ps.
-set eco_vt_swaps {
-    clkbuf_2_2__f_fabric_clk_regs BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
-    _25707_ ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
-    _20161_ NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_L
-}
+# by the eco stage before fill: instance, present master, new master.
+set eco_vt_swaps {}
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
 # again from their global route (flow/lib/eco_route_sessions.tcl)

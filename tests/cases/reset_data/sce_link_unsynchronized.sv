@@ -32,7 +32,9 @@ module sce (
   logic              core_reset_n;
   logic              fabric_port_reset_n;
   logic              fabric_link_reset_n;
+  logic              core_port_reset_n;
   logic              core_up;
+  logic              egress_drained;
   logic              core_up_synced;
   logic              link_up;
 
@@ -116,8 +118,9 @@ module sce (
   logic [7:0][3:0]   tile_scan_out;
 
   // resets
-  // Either reset pin clears the whole core and both FIFOs. The port state on
-  // fabric_clk follows fabric_rst_n alone.
+  // Either reset pin clears the whole core and the ingress FIFO. The port
+  // state on fabric_clk, the egress FIFO and its write side on core_clk
+  // follow fabric_rst_n alone.
   sce_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n & fabric_rst_n),
@@ -139,11 +142,20 @@ module sce (
     .rst_n_out (fabric_link_reset_n)
   );
 
-  // The ports open only once the core side is out of reset too.
+  sce_reset_sync u_core_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (fabric_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_port_reset_n)
+  );
+
+  // The ports open only once the core side is out of reset too, and after a
+  // core reset alone only once the egress FIFO's write side sees that the
+  // read side has emptied it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       core_up <= 1'b0;
-    end else begin
+    end else if (egress_drained) begin
       core_up <= 1'b1;
     end
   end
@@ -340,9 +352,10 @@ module sce (
     .trailer_push      (trailer_push),
     .trailer_address   (trailer_address),
     .trailer_space     (trailer_space),
+    .fifo_write_rst_n  (core_port_reset_n),
+    .drained           (egress_drained),
     .fabric_clk        (fabric_clk),
     .fabric_port_rst_n (fabric_port_reset_n),
-    .fabric_link_rst_n (fabric_link_reset_n),
     .link_up           (link_up),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tuser      (m_axis_tuser),
