@@ -24,7 +24,7 @@ or run that covers the finding and its state.
    * - R2 one-domain reset corrupts the FIFOs
      - serious
      - a fabric reset alone jumps the Gray pointer and the core reads 13 stale entries; a core reset alone leaves ``tready`` high into a reset parser
-     - each FIFO reset whole by either reset; ``tready`` and ``tvalid`` low until both sides are out of reset
+     - the ingress FIFO reset whole by either reset, the egress FIFO whole by the fabric reset and emptied by its read side after a core reset alone; ``tready`` and ``tvalid`` low until both sides are out of reset
      - bench runs ``reset_core``, ``reset_fabric``, ``reset_both``
    * - R3 configuration inside a frame
      - serious
@@ -89,8 +89,8 @@ or run that covers the finding and its state.
    * - R15 core reset alone cuts packets
      - serious
      - the rest of a cut packet is parsed as a new packet, and a reset withdraws an offered egress beat
-     - packet state kept in ``fabric_clk``; the rest of a cut packet dropped; an offered beat held, then a ``CUT`` trailer; the port sees a core reset only through a ``fabric_clk`` synchronizer
-     - bench run ``reset_core`` (with its early-capture resets)
+     - packet state kept in ``fabric_clk``; the rest of a cut packet dropped; an offered beat held, then a ``CUT`` trailer; the port sees a core reset only through a ``fabric_clk`` synchronizer; the egress FIFO out of the core reset alone, so that the output stage never reads read-side state that the reset's assertion has partly cleared
+     - bench run ``reset_core`` (with its early-capture resets and full egress FIFOs); ``make check-reset-data``, whose second rule fails the RTL before the egress FIFO left the core reset
    * - R16 missing background
      - serious
      - three shot packets without background fill both banks and stall ingress; pairing by order shifts every later background

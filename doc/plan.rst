@@ -876,7 +876,9 @@ them changes a result.
 RTL freeze
 ==========
 
-The RTL is frozen at commit dbe98e7, the last change to ``rtl/``. The first
+The RTL is frozen at commit 8af464e, the last change to ``rtl/``, which
+took the egress FIFO out of the core reset alone on a failing reset-as-data
+check (see Resets). The first
 pass through scan, clock trees, routing and sign-off of both levels called
 for no RTL change: the faults it found were in the flow (clock gates' test
 enable, chain order, routing layers) and in the constraints (reset

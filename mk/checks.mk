@@ -60,11 +60,13 @@ CASES := tests/cases
 
 .PHONY: checks-selftest selftest-vt-swap selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views
 
-checks-selftest: selftest-vt-swap selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
+checks-selftest: selftest-reset-data selftest-four-state selftest-gated-flops selftest-slvt selftest-channels selftest-utilization selftest-power selftest-ir selftest-floorplan selftest-views selftest-handoff-views
 	@echo "checks-selftest: every check fails on its bad input"
 
-# The top's threshold-voltage swaps (flow/lib/vt_swap.tcl) must refuse a
-# master of another footprint, a wrong present master and unknown names
+# The threshold-voltage swaps of the routed top of commit ea7f982
+# (eco/ea7f982/vt_swap.tcl) must refuse a master of another footprint, a
+# wrong present master and unknown names. Outside the build and CI: no
+# later layout uses them.
 selftest-vt-swap:
 	mkdir -p $(SELFTEST_DIR)
 	$(CHECK_OPENROAD) $(CASES)/vt_swap/swaps.tcl > $(SELFTEST_DIR)/vt_swap.log 2>&1 \

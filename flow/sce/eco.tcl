@@ -2,7 +2,6 @@
 source flow/sce/views.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
-source flow/lib/vt_swap.tcl
 
 load_built_stage eco_repair
 set routed [read_names $out_dir/eco_routed.txt]
@@ -15,9 +14,6 @@ if {[llength $routed] > 0} {
     write_net_def $out_dir/eco_route.def $routed $out_dir/eco_nets.def
     read_def -floorplan_initialize $out_dir/eco_nets.def
 }
-
-# Threshold-voltage swaps that the setup lists, on the routed cells
-apply_vt_swaps $eco_vt_swaps
 
 fill_block
 set antenna_nets [check_antennas -report_file $report_dir/7_eco_antenna.rpt]

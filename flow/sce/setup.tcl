@@ -117,17 +117,10 @@ set grt_setup_margin_ps 20
 # The flow's own extraction gives the scan link that missed hold -0.53 ps
 # at fast, as sign-off does (-0.531 ps), so 1 ps covers the difference.
 set eco_hold_margin_ps 1
-# On the routed top of commit fd3cd11 the one hold buffer that the repair
-# inserts (on the scan link from u_egress.out_cut to the SI pin of
-# u_egress.u_fifo.read_gray[3], 3.8 ps short at fast) was routed in no
-# session among the held wires, at margins of 1, 2, 3 and 5 ps
-# (runs/core_reset.rst). The ECO therefore inserted nothing on that
-# layout, and three threshold-voltage swaps mended the link in place
-# (commit ea7f982).
-set eco_hold_repair 0
-# Threshold-voltage swaps on the routed top (flow/lib/vt_swap.tcl), made
-# by the eco stage before fill: instance, present master, new master.
-set eco_vt_swaps {}
+# Hold repair on the routed top. On the route of commit 8af464e's RTL the
+# flow's extraction gives hold +7.4 ps at fast, so it inserts nothing
+# (runs/egress_reset.rst).
+set eco_hold_repair 1
 set eco_route_passes 10
 # New sessions in which held nets that the router's faults name are routed
 # again from their global route (flow/lib/eco_route_sessions.tcl)
@@ -194,9 +187,9 @@ set stages [dict create \
                              eco_route_passes eco_hold_caps eco_release_rounds] \
                    threads 4 outputs {eco_route.def eco_routed.txt}] \
     eco       [dict create tool openroad script flow/sce/eco.tcl after eco_route \
-                   inputs [concat flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl \
+                   inputs [concat flow/sce/views.tcl flow/lib/route.tcl flow/lib/eco.tcl \
                                $sdc(func) $tile_libs] \
-                   settings [concat $common_settings eco_vt_swaps] outputs {eco.odb eco.def eco.v}] \
+                   settings $common_settings outputs {eco.odb eco.def eco.v}] \
     gds       [dict create tool tclsh script flow/lib/gds.tcl after eco \
                    inputs [list $tile_gds $tile_lef] \
                    settings {design macros layout_name} outputs eco.gds] \

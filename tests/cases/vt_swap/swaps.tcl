@@ -1,11 +1,11 @@
-# Cases of flow/lib/vt_swap.tcl on a small database of kit cells: one swap
+# Cases of eco/ea7f982/vt_swap.tcl on a small database of kit cells: one swap
 # that must be made, and four that must stop (a master of another
 # footprint, a wrong present master, an unknown instance, an unknown
 # master). Prints VT-SWAP CASE lines; exits 1 if any case ends otherwise.
 source flow/lib/asap7.tcl
 read_lef $tech_lef
 foreach lef [cell_lefs {R L}] { read_lef $lef }
-source flow/lib/vt_swap.tcl
+source eco/ea7f982/vt_swap.tcl
 
 set db [ord::get_db]
 set chip [odb::dbChip_create $db [$db getTech]]

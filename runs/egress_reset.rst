@@ -1,0 +1,92 @@
+==================================================
+The egress FIFO and a core reset's assertion
+==================================================
+
+The fault
+=========
+
+A core reset's assertion is asynchronous to ``fabric_clk``. Up to commit
+a28ea29 the egress FIFO's read side (``read_pointer``, ``read_gray`` and
+the write-pointer synchronizer ``u_write_gray_sync``) was cleared by
+``fabric_link_reset_n``, which falls at once with ``core_rst_n``, each
+register on its own branch of the net. The output stage, which only the
+fabric reset clears, is shut off by the registered ``link_up`` one edge
+after the first edge that sees the assertion. If the assertion reached
+``read_pointer`` and ``read_gray`` before that first edge and
+``u_write_gray_sync`` after it, the FIFO read as not empty at the next
+edge, and the output stage loaded entry 0, a word of a frame that had
+already left, and offered it, followed by a ``CUT`` trailer.
+
+Runs on the previous RTL
+========================
+
+``signoff run signoff/sce.toml --only bench`` in a scratch copy of commit
+a28ea29 (RTL, bench and cases of that commit), with one change to the
+egress FIFO alone: ``u_write_gray_sync`` takes the assertion one
+``fabric_clk`` edge after ``read_pointer`` and ``read_gray`` (its reset is
+the OR of the read reset and the read reset one edge later). Both
+``reset_core`` runs (seeds 11 and 21) fail with ``reset_tail word 0: got
+... 7b9f977e0a70faf0, expected ... 4e464e6203303aff``, a shot word from
+before the reset; the other ten runs pass. Without the change the same
+bench passes, because in a zero-delay simulation the assertion reaches
+every register between the same two edges.
+
+``make check-reset-data`` at commit 8af464e (whose second rule is new
+there) on the ``sce.sv`` and ``sce_egress.sv`` of commit a28ea29 fails:
+``u_egress.out_valid``, ``u_egress.out_cut`` and ``m_axis_tlast``
+(``out_trailer``) read ``u_egress.u_fifo.read_gray``, ``read_pointer`` and
+``write_gray_synced``, which a fall of ``core_rst_n`` reaches through
+``fabric_link_reset_n``, while ``core_rst_n`` does not clear them.
+``make selftest-reset-data`` keeps those two files as a bad input
+(``tests/cases/reset_data/*read_side_in_core_reset.sv``) and requires the
+``out_valid`` failure.
+
+The mend
+========
+
+Commit 8af464e takes the egress FIFO out of the core reset alone. Its read
+side is cleared by ``fabric_port_reset_n`` and its write side by a new
+synchronizer of ``fabric_rst_n`` alone on ``core_clk``
+(``u_core_port_reset``), so the output stage reads only whole state. While
+``link_up`` is low the read side steps its pointer one entry an edge until
+the FIFO is empty, so the write side's synchronizer still sees one Gray
+step at a time, and ``core_up`` rises only once the write side sees the
+FIFO empty. Until ``link_up`` falls, the output stage may pop at the first
+two edges after the assertion (three if the synchronizer's first flop
+resolves late); counted from the pin's fall, which reaches the
+synchronizers up to 1,000 ps later, those are the first three edges (four).
+The words popped there are the next words of the output in order: those
+that the core side pushes at its first two ``core_clk`` edges after the
+assertion come from a pipeline slot and data registers loaded before it.
+
+The check of resets as data gained a second rule: a register with a reset
+of its own that a pin's fall leaves uncleared must not read a register that
+the fall reaches, except a synchronizer's first flop. On commit 8af464e:
+RESET-DATA PASS, 132 register and reset pairs (130 cleared, 2 storage
+elements allowed), 14 registers checked under the second rule and 6 reads
+allowed with their reasons: the ingress port state (``in_packet``,
+``dropping``) reads the ingress FIFO's full flag, which only decides
+whether a beat at those edges is taken, as both sides of the port see; and
+the egress FIFO's write pointer reads the last read stage's one valid flop,
+whose slot is the next word in order. The internal resets and the pins
+that assert each are now read from the ``sce_reset_sync`` instances.
+
+Bench
+=====
+
+The sink accepts, at the first three edges after a core reset's fall, the
+words that the output stage loads, each of which must be the case's next
+word in order, and the monitor lets ``s_axis_tready`` be high at three
+edges after the fall. On commit 8af464e, ``signoff run signoff/sce.toml
+--only design,bench``: all 12 runs pass. A variant in which ``core_up``
+does not wait for the drain, run in a scratch copy, passed that bench as
+well: no reset step met a full egress FIFO. The reset steps with egress
+stalled now wait 300 fabric cycles after the first offered word, so that
+the FIFO is full behind the held beat; the variant then fails both
+``reset_core`` runs (``reset_tail word 0``, a word from before the
+reset), and commit 8af464e passes. Its ``reset_core`` runs report
+``s_axis_tready`` first high 7 to 13 and 7 to 14 fabric edges after the
+release (the interface allows 64) and egress
+words loaded at the first three edges after the fall 0, 4, 0 and 0, 2, 0:
+the output stage now loads at the second edge, where the cleared FIFO read
+as empty before.
