@@ -90,3 +90,69 @@ release (the interface allows 64) and egress
 words loaded at the first three edges after the fall 0, 4, 0 and 0, 2, 0:
 the output stage now loads at the second edge, where the cleared FIFO read
 as empty before.
+
+Layouts
+=======
+
+The build folder of the earlier layouts was kept; every stage ran in the
+CI environment at its pinned thread count. ``make route-top`` at commit
+8af464e found the tile's stages up to date and ran the top from
+synthesis (16 s) through detailed routing: placement, scan, the trees and
+global routing (no overflow; WNS -408.8 ps on the reset bypass path from
+``fabric_rst_n`` to ``m_axis_tvalid``, which sign-off does not time with
+``scan_mode`` held at 0; hold +20.0 ps), then 49 minutes of detailed
+routing on 10 threads, 5,205 faults in the first pass and 0 after the
+fifth.
+
+``make gds-top`` then ran the ECO at commit 8f9817b. On the flow's own
+extraction the routed top has hold +7.4 ps at fast and no slew or
+capacitance miss (worst slew slack 4.7 ps), so the hold repair, on again
+for this layout, reports no violation and inserts nothing; the ECO's
+routing sessions had no net to route. The route stage's own estimate had
+shown -12.0 ps of hold before extraction. The swap list of commit
+ea7f982 named cells of the earlier routed top and was moved out of the
+build with its procedure (``eco/ea7f982/``).
+
+Sign-off of these layouts
+=========================
+
+``signoff run signoff/sce_tile.toml --record`` on the tile: SIGNOFF PASS,
+27 checks, with the same figures as before (setup +30.4 ps, hold
++10.7 ps, mutants 29 of 30 and 18 of 20). It had to run again because the
+tile's run also reads the top's RTL and bench: a first recorded run of the
+top, made before it, failed only its ``levels`` check (``build/signoff/
+sce_tile/report.json says PASS, but changed since: rtl/sce_egress.sv,
+rtl/sce.sv``).
+
+``signoff run signoff/sce.toml --record`` on the top of commit 8f9817b
+(about 50 minutes on 11 jobs)::
+
+    PASS  mutants      2 of 2 items passed, 756 s
+    PASS  slack        42 of 42 items passed, 2436 s
+    PASS  electrical   13 of 13 items passed, 2436 s
+    PASS  drc          3 of 3 items passed, 2640 s
+    PASS  ir           2 of 2 items passed, 3362 s
+    PASS  routing      6 of 6 items passed, 3415 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +21.0 ps at slow in func (``u_collector.head_pointer[1]`` to
+``u_collector.ring_space``) and +137.4 ps in shift; hold +7.4 ps at fast in
+both modes, on the scan link from ``u_collector.result_data_q[134]`` to the
+SI pin of ``g_tile_gate[4].u_gate.tile_rst_n`` (+22.8 ps at typical,
++42.7 ps at slow). The worst slew is 315.3 ps at ``clone_1__26616_/SE``
+(slow), against 320 ps. The ``fabric_clk`` port registers spread 61.5 ps
+about their mean of 367.2 ps (slow), and the clock pins' slew is at most
+34.8 ps (typical). DRC: 0 markers on 290 of 1,449 windows; LVS passes.
+Static IR drop 1.015% (7.10 mV, at an output-ring SRAM; SRAM power
+estimated). Power 59.51 mW in the busy window, of which 55.91 mW macro
+power (tiles and SRAMs), 2.12 mW clock and 0.78 mW leakage. Coverage 100%
+of 1,456 lines and 699 branches. The mutants catch 26 of 30 and 20 of 20
+in control: the survivor of the egress FIFO's fill count (``write_used``
+bit 1 stuck at 1) is now caught by the idle run, since ``core_up`` waits
+for the count to read zero, and the four others are those of the earlier
+runs, so the pending mutants row was removed. The ``reset_core`` runs
+report ``s_axis_tready`` first high 7 to 13 and 7 to 14 fabric edges after
+the release, and egress words loaded at the first three edges after the
+fall 0, 4, 0 and 0, 2, 0.
+

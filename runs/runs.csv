@@ -96,3 +96,7 @@ core_reset_flat_timing,sce,flat,30.3,0.0,-3.8,,,,,7090863
 vt_swap_top_eco,sce,eco,-361.6,-420.8,4.3,0,,137783.4,1792135,ea7f982
 vt_swap_top_signoff_record,sce,signoff,30.0,0.0,4.3,0,0,3599.9,22987,ea7f982
 vt_swap_flat_timing,sce,flat,30.3,0.0,4.3,,,,,ea7f982
+egress_reset_top_grt,sce,groute,-408.8,-516.7,20.0,0,,86336.2,22998,8af464e
+egress_reset_top_route,sce,route,-203.9,-249.1,-12.0,0,0,137783.4,1792436,8af464e
+egress_reset_top_eco,sce,eco,-384.7,-477.2,7.4,0,,137783.4,1792436,8f9817b
+egress_reset_top_signoff_record,sce,signoff,21.0,0.0,7.4,0,0,3590.3,22984,8f9817b
