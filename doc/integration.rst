@@ -12,15 +12,14 @@ resets, the scan ports and the supply straps on M9. What the ports do is
 specified in the interface document, and the formats and arithmetic are in
 the plan.
 
-These notes go with the layouts of commit ea7f982 (RTL of commit
-dbe98e7) and with the hand-off views that ``make handoff`` wrote from
+These notes go with the layouts of commit 8f9817b (RTL of commit
+8af464e) and with the hand-off views that ``make handoff`` wrote from
 their sign-off runs in the project's build. Every figure below comes from
-those runs (runs/core_reset.rst, runs/power.rst) unless it names another
-run. ``sce_tile`` is signed off (SIGNOFF PASS); ``sce`` is not, for its
-mutant draw alone (see Open items). These layouts are not a release:
-release 1.1 (commit 74f27e9) remains the last one, on the RTL from before
-the core-reset mend, which drops ``s_axis_tready`` at once on either
-reset, and its notes are those of that commit.
+those runs (runs/egress_reset.rst, runs/power.rst) unless it names another
+run. ``sce_tile`` and ``sce`` are both signed off (SIGNOFF PASS). These
+layouts are not a release: release 1.1 (commit 74f27e9) remains the last
+one, on the RTL from before the core-reset mends, and its notes are those
+of that commit.
 
 Ports and budgets
 =================
@@ -89,8 +88,8 @@ registers against it.
 The specification allows at most 595 ps of insertion from the ``core_clk``
 pin to any tile flop at the slow corner with the 5% late derate, and 100 ps
 of skew among the tiles' flops. The plan shares the skew as 40 ps between
-tile pins and 60 ps inside a tile. ``make flat-timing`` gives 509.7 to
-529.1 ps of insertion to the tiles' flops and 85.6 ps of skew across all
+tile pins and 60 ps inside a tile. ``make flat-timing`` gives 510.8 to
+524.0 ps of insertion to the tiles' flops and 79.5 ps of skew across all
 of them at the slow corner, with the derate, and 66.3 ps inside each
 tile, over the 60 ps share; the specification's 100 ps across all the
 tiles' flops holds. The tile's hand-off view at the slow corner gives its own tree as
@@ -103,24 +102,24 @@ mean arrival at the port registers that the sign-off runs find:
 =====================================  ==========  ==========  ===============
 clock tree                             view min    view max    sign-off mean
 =====================================  ==========  ==========  ===============
-``core_clk`` to the engine's           343.6 ps    483.9 ps    416.1 ps
+``core_clk`` to the engine's           346.4 ps    477.2 ps    405.1 ps
 registers
-``fabric_clk`` to the top's registers  323.5 ps    422.1 ps    380.9 ps
+``fabric_clk`` to the top's registers  304.0 ps    398.0 ps    367.2 ps
 tile ``core_clk`` pin to its flops     178.9 ps    252.5 ps    239.9 ps
 =====================================  ==========  ==========  ===============
 
-The ``core_clk`` minimum is a register of tile 4's gate at the top
-(``g_tile_gate[4].u_gate.tile_rst_n``), and the maximum the flops of tile
-4: 231.4 ps to the tile's pin and 252.5 ps of the tile's own tree.
+The ``core_clk`` minimum is a register of the output ring at the top
+(``u_out_buf.bank_data[126]``), and the maximum the flops of tile 0:
+224.7 ps to the tile's pin and 252.5 ps of the tile's own tree.
 ``write_timing_model`` picks these two sinks by their whole latency but
 writes only the part up to the sink's pin, so the hand-off join writes
 the whole latency, checking the part up to the pin against the model's
 value. The sign-off mean is over the top's own port registers, and for
 the tile over its port registers.
 
-The top's sign-off finds its ``fabric_clk`` port registers within 63.7 ps
-of their mean arrival (380.9 ps) at the slow corner, against 100 ps, and
-the clock pins' slew at most 47.7 ps at the typical corner.
+The top's sign-off finds its ``fabric_clk`` port registers within 61.5 ps
+of their mean arrival (367.2 ps) at the slow corner, against 100 ps, and
+the clock pins' slew at most 34.8 ps at the typical corner.
 
 Resets
 ======
@@ -138,7 +137,11 @@ A normal start asserts both resets together, releases them, and waits for
 first two edges after the later release and high by the 64th. The configuration registers are then
 zero and must be written on the ingress stream before the first frame,
 after every reset. Either reset alone clears the whole core, and the
-interface document gives what each does to a transfer in flight.
+interface document gives what each does to a transfer in flight, with the
+edges counted from the pin's fall. After a core reset alone the engine
+empties its egress FIFO before the ports open again, so ``s_axis_tready``
+may rise later than after a reset of both pins (7 to 14 edges after the
+release in the bench's core resets, against 7), still by the 64th.
 
 Scan
 ====
@@ -203,23 +206,23 @@ the full sign-off runs build/signoff/sce and build/signoff/sce_tile on the
 workload's busy window, and the runs sce_idle, sce_two_tile, sce_tile_idle
 and sce_tile_two_tile beside them, on the idle and two-tile windows
 (``-D activity=... -D window=...``), all on the layouts of commit
-ea7f982 (runs/power.rst). The SRAM column is the specification's allowance per
+8f9817b (runs/power.rst). The SRAM column is the specification's allowance per
 macro, which does not follow activity, so it is an estimate.
 
 ===========  ==============  ==========  ==================  ===================
 state        top own cells   one tile    engine std cells    SRAMs (estimate)
 ===========  ==============  ==========  ==================  ===================
-full load    3.574 mW        2.004 mW    19.602 mW           39.879 mW
-idle         2.480 mW        0.021 mW    2.649 mW            38.770 mW
-two tiles    2.626 mW        0.599 mW    7.415 mW            38.935 mW
+full load    3.596 mW        2.004 mW    19.625 mW           39.880 mW
+idle         2.511 mW        0.021 mW    2.681 mW            38.770 mW
+two tiles    2.656 mW        0.599 mW    7.445 mW            38.935 mW
 ===========  ==============  ==========  ==================  ===================
 
-The engine's standard cells therefore draw 13.51% of full load when idle
-and 37.83% with two tiles busy, against 15% and 40%. Full load is the
+The engine's standard cells therefore draw 13.66% of full load when idle
+and 37.94% with two tiles busy, against 15% and 40%. Full load is the
 workload case at three iterations a corner. The two-tile figure counts
 all eight tiles at the busy tile's power. With tiles 2 to 7 at the idle
-tile's power it would be 3.951 mW. The sign-off of the top gives
-59.49 mW in all at full load, 55.91 mW of it in the tiles and SRAMs. In the
+tile's power it would be 3.980 mW. The sign-off of the top gives
+59.51 mW in all at full load, 55.91 mW of it in the tiles and SRAMs. In the
 idle run every tile's root clock gate carries no switching power, so the
 eight gates are closed.
 
@@ -232,8 +235,8 @@ Their Liberty views exist only at the typical corner and give a 218 ps read.
 Because the kit's cells are about 1.45 times slower at SS, the SRAM paths
 are designed for a 330 ps read, and read data is registered beside each
 macro. Sign-off times their arcs with a 10% derate. With the read at 330 ps,
-``make flat-timing`` leaves +559.5 ps of setup slack on the SRAM read
-paths, and +649.7 ps with the view's own read. Every SRAM timing and power figure rests on
+``make flat-timing`` leaves +557.4 ps of setup slack on the SRAM read
+paths, and +647.6 ps with the view's own read. Every SRAM timing and power figure rests on
 these views and is an estimate.
 
 Hand-off views
@@ -294,23 +297,18 @@ port meets the top's own registers.
 Open items
 ==========
 
-``sce_tile`` is signed off (SIGNOFF PASS, 27 checks). ``sce`` is not:
-its sign-off gives SIGNOFF OPEN, with 28 checks passed, DRC, LVS, timing
-and IR among them (worst setup +30.0 ps and worst hold +4.3 ps over all
-corners and modes), and only the mutant draw open. Flat timing passes in
-all four sessions (``make flat-timing``). Open, with the run of each
-figure:
+``sce_tile`` is signed off (SIGNOFF PASS, 27 checks), and so is ``sce``
+(SIGNOFF PASS, 29 checks, with DRC, LVS, timing, IR and the mutant draw
+among them; worst setup +21.0 ps and worst hold +7.4 ps over all corners
+and modes). Flat timing passes in all four sessions (``make
+flat-timing``). Open, with the run of each figure:
 
-* The top's mutant draw catches 25 of 30, against 26 (signoff/pending).
-  The five survivors change no port by our reading; two of them only hold
-  a tile's root clock gate open, which the idle power run would show.
-* The top's hold is +4.3 ps at the fast corner, on a scan link of the
-  top's own in the egress FIFO (``u_egress.out_cut`` into
-  ``u_egress.u_fifo.read_gray[3]``), which three threshold-voltage swaps
-  on the routed top brought from -3.8 ps; the tiles' own hold is
-  +10.7 ps (the same by flat timing): little room for a derate that the
-  chip's analysis adds beyond the specification's at the top's scan
-  links.
+* The top's margins are thin: hold +7.4 ps at the fast corner on a scan
+  link of the top's own (``u_collector.result_data_q[134]`` into the SI
+  pin of ``g_tile_gate[4].u_gate.tile_rst_n``), the tiles' own hold
+  +10.7 ps (the same by flat timing), and the worst slew 315.3 ps against
+  320 ps: little room for a derate that the chip's analysis adds beyond
+  the specification's.
 * The hand-off views' check tables have not been read by a chip-level
   timer and were not compared with flat timing.
 * The SRAM timing and power are estimates, from typical-only views.

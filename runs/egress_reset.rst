@@ -156,3 +156,27 @@ report ``s_axis_tready`` first high 7 to 13 and 7 to 14 fabric edges after
 the release, and egress words loaded at the first three edges after the
 fall 0, 4, 0 and 0, 2, 0.
 
+Checks and views
+================
+
+On these layouts, after the four recorded and power runs:
+
+* ``make checks``: RESET-DATA PASS (as above), FOUR-STATE PASS (5 runs),
+  GATED PASS (99.10% of the engine's flops, the top's own 88.95%), SLVT
+  PASS (0%), CHANNELS PASS (9.936 um between tiles), UTILIZATION PASS
+  (58.5%), POWER PASS (idle 13.66%, two tiles 37.94% of full load; every
+  root gate closed in idle), IR PASS (0.152% + 1.015% = 1.167%).
+* ``make scan-shift``: SCAN SHIFT PASS, 8 chains; the top's chains 4 to 6
+  hold 1,457, 1,457 and 1,458 flops and chain 7 641, as before (the new
+  reset synchronizer's two flops stay out of the chains).
+* ``make flat-timing``: FLAT TIMING PASS in all four sessions. Hold +7.4 ps
+  at fast in both modes (inside the tiles +10.7 ps, boundary +13.9 ps);
+  setup +21.0 ps at slow in func (the top's own paths; inside +30.3 ps,
+  boundary +62.8 ps) and +137.4 ps in shift. Insertion to the tiles' flops
+  510.8 to 524.0 ps and skew 79.5 ps across them, 66.3 ps inside each;
+  SRAM read setup +557.4 ps at 330 ps and +647.6 ps at the view's read
+  (estimates).
+* ``make -j2 handoff HANDOFF_THREADS=3``: 22 files a level. At the slow
+  corner the top's view gives ``core_clk`` tree paths of 346.4 to
+  477.2 ps and ``fabric_clk`` 304.0 to 398.0 ps (rising edge, no derate);
+  the tile's view 178.9 to 252.5 ps, as before.

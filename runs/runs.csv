@@ -100,3 +100,4 @@ egress_reset_top_grt,sce,groute,-408.8,-516.7,20.0,0,,86336.2,22998,8af464e
 egress_reset_top_route,sce,route,-203.9,-249.1,-12.0,0,0,137783.4,1792436,8af464e
 egress_reset_top_eco,sce,eco,-384.7,-477.2,7.4,0,,137783.4,1792436,8f9817b
 egress_reset_top_signoff_record,sce,signoff,21.0,0.0,7.4,0,0,3590.3,22984,8f9817b
+egress_reset_flat_timing,sce,flat,21.0,0.0,7.4,,,,,8f9817b
