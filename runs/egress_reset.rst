@@ -180,3 +180,8 @@ On these layouts, after the four recorded and power runs:
   corner the top's view gives ``core_clk`` tree paths of 346.4 to
   477.2 ps and ``fabric_clk`` 304.0 to 398.0 ps (rising edge, no derate);
   the tile's view 178.9 to 252.5 ps, as before.
+
+``bash .ci/run`` on a clean clone of commit 1531c31 (environment emptied,
+HOME an empty folder): 18 passed, 0 failed, the reset-as-data check and
+its bad inputs among them. The later commits change documents and records
+only.

@@ -50,8 +50,9 @@ stage at its pinned thread count, in the project's build: `make
 route-top` (the top from synthesis; the tile's stages were up to date),
 then `make gds-top`, then `signoff run signoff/sce_tile.toml --record`
 beside the tile's two power runs, then `signoff run signoff/sce.toml
---record` beside the top's two power runs, then `make -j2 handoff HANDOFF_THREADS=3` beside `make flat-timing`, and `make checks` and `make scan-shift`. A first recorded
-run of the top, before the tile's, failed only its `levels` check, since
+--record` beside the top's two power runs, then `make -j2 handoff
+HANDOFF_THREADS=3` beside `make flat-timing`, `make checks` and `make
+scan-shift`. A first recorded run of the top, before the tile's, failed only its `levels` check, since
 the tile's run predated the new top RTL and bench that it also reads; its
 figures were the same as the second's. The recorded runs stand in for
 `make signoff`, whose record check compares with
