@@ -876,9 +876,7 @@ them changes a result.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8af464e, the last change to ``rtl/``, which
-took the egress FIFO out of the core reset alone on a failing reset-as-data
-check (see Resets). The first
+The RTL is frozen at commit 8af464e, the last change to ``rtl/``. The first
 pass through scan, clock trees, routing and sign-off of both levels called
 for no RTL change: the faults it found were in the flow (clock gates' test
 enable, chain order, routing layers) and in the constraints (reset
